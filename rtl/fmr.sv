@@ -119,6 +119,10 @@ module fmr
   logic [3:0]              allocated_generation [2];
   logic                    row_credit;
   logic                    hole;
+  logic [1:0]              waiting [2];
+  logic [1:0]              accepted_request;
+  logic [1:0]              popped;
+  logic [1:0]              head_ready;
 
   logic                    config_arrival;
   logic                    config_second;
@@ -196,6 +200,14 @@ module fmr
     .free_count     (free_count[0]),
     .row_credit     (row_credit),
     .hole           (hole),
+    .other_waiting  (waiting[1]),
+    .other_accept   (accepted_request[1]),
+    .other_pop      (popped[1]),
+    .other_ready    (1'b0),
+    .waiting        (waiting[0]),
+    .accepted       (accepted_request[0]),
+    .popped         (popped[0]),
+    .head_ready     (head_ready[0]),
     .config_arrived (1'b0),
     .config_behind  (1'b0),
     .config_done    (config_done),
@@ -222,6 +234,14 @@ module fmr
     .free_count     (free_count[1]),
     .row_credit     (row_credit),
     .hole           (hole),
+    .other_waiting  (waiting[0]),
+    .other_accept   (accepted_request[0]),
+    .other_pop      (popped[0]),
+    .other_ready    (head_ready[0]),
+    .waiting        (waiting[1]),
+    .accepted       (accepted_request[1]),
+    .popped         (popped[1]),
+    .head_ready     (head_ready[1]),
     .config_arrived (config_arrival),
     .config_behind  (config_second),
     .config_done    (config_done),

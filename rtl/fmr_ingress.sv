@@ -1,4 +1,4 @@
-// Request lane entry: two-entry buffer, request checks, slot issue and the configuration barrier.
+// Request lane entry: two-entry buffer, request checks, age-ordered slot issue and the configuration barrier.
 module fmr_ingress
   import fmr_pkg::*;
 #(
@@ -20,6 +20,16 @@ module fmr_ingress
   input  logic [7:0]      free_count,       // free slots of this lane's tracker
   input  logic            row_credit,
   input  logic            hole,
+
+  // OTHER LANE
+  input  logic [1:0]      other_waiting,    // requests it still holds after this cycle's issue
+  input  logic            other_accept,
+  input  logic            other_pop,
+  input  logic            other_ready,      // its head issues if the row has room
+  output logic [1:0]      waiting,
+  output logic            accepted,
+  output logic            popped,
+  output logic            head_ready,
 
   // CONFIGURATION
   input  logic            config_arrived,   // lane 0 took a configuration packet at the last edge
@@ -58,10 +68,13 @@ module fmr_ingress
   logic [16:0] page_end;
   logic [2:0] head_status;
 
+  logic [1:0] ahead [2];
+  logic [1:0] ahead_new;
+  logic [1:0] head_ahead;
+  logic       in_order;
+
   logic       barrier_q;
   logic       barrier_next;
-  logic [1:0] older_count_q;
-  logic [1:0] older_now;
   logic       blocked;
   logic       config_stays;
 
@@ -100,6 +113,42 @@ module fmr_ingress
   assign newest = entries[~write_pointer];
   assign head_valid = count != 2'd0;
 
+  // AGE ORDER
+  // Each request counts the other lane's requests that are older than it and still wait to
+  // issue. On the same edge lane 0 is the older one.
+  assign waiting = count - {1'b0, pop};
+  assign accepted = accept;
+  assign popped = pop;
+
+  always_comb begin
+    if (LANE == 0) begin
+      ahead_new = other_waiting;
+    end else begin
+      ahead_new = other_waiting + {1'b0, other_accept};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 2; entry++) begin
+      if (accept && write_pointer == 1'(entry)) begin
+        ahead[entry] <= ahead_new;
+      end else if (other_pop && ahead[entry] != 2'd0) begin
+        ahead[entry] <= ahead[entry] - 2'd1;
+      end
+    end
+  end
+
+  assign head_ahead = ahead[read_pointer];
+
+  // Lane 1 may issue beside an older lane 0 head, which goes first in the row.
+  always_comb begin
+    if (LANE == 0) begin
+      in_order = head_ahead == 2'd0;
+    end else begin
+      in_order = head_ahead == 2'd0 || (head_ahead == 2'd1 && other_ready);
+    end
+  end
+
   // REQUEST CHECKS
   function automatic logic is_config(input logic [3:0] opcode);
     return (LANE == 0) && (opcode == OPCODE_CONFIG_WRITE || opcode == OPCODE_CONFIG_READ);
@@ -124,40 +173,25 @@ module fmr_ingress
   end
 
   // CONFIGURATION BARRIER
-  // Lane 1 lets through only the requests it took before the edge at which lane 0 took the
-  // configuration packet; the later ones wait until the packet completes.
-  assign older_now = count - {1'b0, wrote_q};
-
-  always_comb begin
-    if (LANE == 0) begin
-      blocked = head_config;
-    end else if (barrier_q) begin
-      blocked = older_count_q == 2'd0;
-    end else begin
-      blocked = config_arrived && older_now == 2'd0;
-    end
-  end
+  // A configuration packet waits at the head of lane 0, so the age order alone holds back every
+  // lane 1 request that is younger than it. Lane 1 requests older than the packet still issue,
+  // and the packet waits for them.
+  assign blocked = head_config;
+  assign older_pending = (LANE == 1) && head_valid && head_ahead == 2'd0;
 
   assign barrier_next = (LANE == 1) && (config_arrived || (barrier_q && !(config_done && !config_behind)));
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
       barrier_q <= 1'b0;
-      older_count_q <= 2'd0;
     end else begin
       barrier_q <= barrier_next;
-      if (!barrier_q && config_arrived) begin
-        older_count_q <= older_now - {1'b0, issue};
-      end else if (barrier_q) begin
-        older_count_q <= older_count_q - {1'b0, issue};
-      end
     end
   end
 
-  assign older_pending = older_count_q != 2'd0;
-
   // ISSUE
-  assign issue = head_valid && !blocked && offer_valid && row_credit && !hole;
+  assign head_ready = head_valid && !blocked && offer_valid && in_order;
+  assign issue = head_ready && row_credit && !hole;
   assign pop = issue || (LANE == 0 && config_done);
 
   always_comb begin
