@@ -24,8 +24,9 @@ yet.
        and the slot is freed. W2 takes slot 9 at attempt 0, C's late ack (slot 9, replica 2, attempt 0) clears W2's
        bit, and W2 completes with its data not stored. After ``rst_n`` the engines still hold acks for the old slots.
      - high
-     - A 4-bit generation per slot travels in the descriptor and the ack and is compared on every ack. A slot that
-       completed with status 3 is quarantined for one timeout interval. After ``rst_n`` each tracker drops acks and
+     - An 8-bit generation per slot travels in the descriptor and the ack and is compared on every ack. The epoch
+       register is held to 128 to 768 cycles, so one timeout interval holds fewer than 256 allocations of a slot and
+       the generation cannot come round. A slot that completed with status 3 is quarantined for one timeout interval. After ``rst_n`` each tracker drops acks and
        allocates nothing for one timeout interval.
      - Message model with slot reuse and reset. ``+test=timeout`` (late ack after reuse, duplicate ack).
        ``+test=reset`` (acks held across ``rst_n``)

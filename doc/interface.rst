@@ -74,10 +74,10 @@ bits     field
 81:66    key, from the range descriptor
 82       lane
 89:83    tracker slot (0 to 127)
-93:90    slot generation
-95:94    replica index (0 to 2)
-97:96    attempt
-127:98   zero
+97:90    slot generation (8 bits)
+99:98    replica index (0 to 2)
+101:100  attempt
+127:102  zero
 =======  ===================================================================
 
 Ack (``ackN_tdata``)
@@ -88,11 +88,11 @@ bits     field
 =======  ===================================================================
 0        lane
 7:1      tracker slot
-11:8     slot generation
-13:12    replica index
-15:14    attempt
-19:16    status: 0 success, any other value a remote error
-63:20    ignored
+15:8     slot generation
+17:16    replica index
+19:18    attempt
+23:20    status: 0 success, any other value a remote error
+63:24    ignored
 =======  ===================================================================
 
 Any ack stream may carry an ack for either lane. The engines answer on the stream that carried the copy, but the
@@ -192,7 +192,8 @@ table  index                   contents                                         
 * A write to table 6 completes with status 0 and changes nothing.
 * A table number above 6, or an index beyond a table's size, completes with status 0. A write there has no effect and
   a read returns 0.
-* Software writes ``E`` of at least 128.
+* Software writes ``E`` between 128 and 768. The sweep runs with an epoch of 128 cycles for a smaller value and of
+  768 cycles for a larger one. A read returns the value written.
 * The SRAM tables (1 to 3) keep their contents through ``rst_n``. Software rewrites the valid bits after a reset.
 
 Drain rule
@@ -256,16 +257,22 @@ Tracker
 Each lane has a tracker of 128 slots. A slot is allocated when ingress accepts the request. A lane holds
 ``reqN_tready`` low while its tracker has no free slot. The order in which free slots are handed out is not specified.
 
-Each slot has a 4-bit generation that advances by one at every allocation of the slot, whether or not the request
-sends copies. Its value after reset is free. A write has one pending-ack bit per replica, and a read has one for its current replica.
+Each slot has an 8-bit generation that advances by one (mod 256) at every allocation of the slot, whether or not the
+request sends copies. Its value after reset is free. A write has one pending-ack bit per replica, and a read has one for its current replica.
 
 Ack match
 ~~~~~~~~~
 
 An ack matches when its lane, slot, generation, replica index and attempt all equal those of an allocated slot that is
 waiting, and the pending bit of that replica is set. A match clears the bit. Anything else is dropped without effect,
-including a duplicate of an ack already matched. Two acks that match the same bit in one cycle clear it once, and the
-slot records a remote error if either carries a nonzero status.
+including a duplicate of an ack already matched. Two or more acks that match the same bit in one cycle, on different
+streams, count as one ack. They clear the bit once, complete the request at most once and lower a read's load count
+once, and the slot records a remote error if any of them carries a nonzero status.
+
+The engines return every ack, duplicates included, within ``T`` of its copy or never. A slot is held at least 10
+cycles per allocation (a request that fails a check), so ``T`` of at most 2,304 cycles holds at most 231
+allocations of one slot. A late or duplicate ack therefore never meets its own generation on a newer owner of the
+slot, and is dropped.
 
 Completion status
 ~~~~~~~~~~~~~~~~~
@@ -285,8 +292,8 @@ Timeout and reissue
   copy is accepted. Arming sets the slot's age to 0.
 * The sweep visits every slot once per epoch of ``E`` cycles. At a visit of an armed slot whose pending bits, after
   this cycle's acks, are not all clear, it expires if its age is 2 and its age rises by 1 otherwise. A slot therefore
-  expires between ``2E`` and ``3E`` cycles after it was armed. The timeout interval is ``T = 3E``. The phase of the
-  sweep is free.
+  expires between ``2E`` and ``3E`` cycles after it was armed. The timeout interval is ``T = 3E``, from 384 to 2,304
+  cycles. The phase of the sweep is free.
 * In the cycle of the expiry the slot's attempt advances by one (mod 4), so a later ack of the old attempt is
   dropped. The slot stays allocated until its reissue is recorded or its timeout completion is sent.
 * The last ack of a slot and its expiry can fall on the same cycle. The sweep then sees the bits after the ack, so the
@@ -317,8 +324,8 @@ pick and a read completion on one node           exact outside the free window g
 last ack and expiry of one slot, one cycle       completes, no reissue
 ack after the expiry of its attempt              dropped
 duplicate ack, later cycle                       dropped
-duplicate acks, same cycle                       clear the bit once, error if either has an error
-ack for a slot reused since its copy             dropped on the generation while the slot was allocated fewer than 16 times since
+duplicate acks, same cycle                       bit cleared once, one completion, count lowered once
+ack for a slot reused since its copy             dropped on the generation (fewer than 256 allocations within ``T``)
 ack for an error request's slot                  dropped, no pending bit is set
 completions ready together, one lane             order free
 configuration packet and requests                see the drain rule

@@ -348,11 +348,11 @@ item                        size      reason
 ==========================  ========  ===========================================================================
 tracker slots               128       one request a cycle per lane for an ack round trip up to about 115 cycles
 outstanding-read count      9 bits    up to 256 reads, every slot of both lanes on one node
-generation                  4 bits    fixed by the descriptor and ack formats, limit below
+generation                  8 bits    fewer than 256 allocations of a slot in the longest timeout interval
 attempt                     2 bits    at most three replicas, so at most attempts 0 to 2 plus the advance at the last expiry
 age                         2 bits    expiry at the third sweep visit
 tried mask                  3 bits    one per replica
-epoch E                     16 bits   reset value 256, software writes at least 128
+epoch E                     16 bits   reset value 256, software writes 128 to 768, the sweep holds it to that range
 egress queue                4 deep    three arrivals in one cycle (two lanes and a reissue) on top of the descriptor waiting at the head
 ==========================  ========  ===========================================================================
 
@@ -362,7 +362,8 @@ Epoch and timeout
 The sweep visits the 128 slots of a lane one per cycle, so an epoch must be at least 128 cycles. At the reset value
 ``E = 256`` a slot expires between 512 and 768 cycles after its last copy left, and ``T = 3E`` is 768 cycles. That is
 five times the 100-cycle round trip of the throughput condition, so a healthy request does not time out. The same
-768 cycles set the quiet time after ``rst_n`` and the quarantine of a slot that timed out.
+768 cycles set the quiet time after ``rst_n`` and the quarantine of a slot that timed out. The upper limit of 768 for
+``E`` comes from the generation, below. The sweep treats a smaller value as 128 and a larger one as 768.
 
 Queue depth
 ~~~~~~~~~~~
@@ -376,12 +377,11 @@ Generation limit
 ~~~~~~~~~~~~~~~~
 
 The generation rejects a stale ack (a duplicate, or the ack of an expired attempt) only while its slot has been
-allocated fewer than 16 times since the copy left. A slot can cycle in about 10 cycles when its requests fail a check
-and send nothing, and in about 15 with a fast ack, so 16 allocations can pass in 160 to 240 cycles. The engines answer
-within ``T`` or never, and ``T`` is 768 cycles at the reset value. A stale ack that arrives that late on a slot that
-has cycled 16 times matches if its attempt and replica index also agree. The quarantine covers slots that completed
-with status 3, not a read that was reissued and then completed. We keep this as a known limit of the formats, which
-a wider generation would close.
+allocated fewer than 256 times since the copy left. The engines answer within ``T`` or never, so the generation must
+not come round within ``T``. A slot cycles fastest when its requests fail a check and send nothing, with 10 cycles
+between two allocations, against about 15 with a fast ack. With ``E`` at most 768, ``T`` is at most 2,304 cycles
+and holds at most 231 allocations of one slot, so a stale ack is always dropped. A 4-bit generation would come round
+in 160 cycles, well inside ``T``, and an upper limit of 1,024 on ``E`` would let 308 allocations into ``T``.
 
 Protocol model
 --------------

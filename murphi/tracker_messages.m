@@ -11,9 +11,12 @@ const
   BROKEN: false;
 
   -- Stray acks (late or duplicate) are gone before their slot's generation
-  -- comes round again. This is an assumption on the engines and the slot
-  -- reuse rate, not something that the tracker enforces. Set it to false to
-  -- see a duplicate ack complete the slot's fifth owner.
+  -- comes round again. The model keeps four generations for size. In the
+  -- block this holds because the generation has 8 bits and E is held to 128
+  -- to 768 cycles. The engines answer within T = 3E, at most 2,304 cycles,
+  -- and a slot is held at least 10 cycles per allocation, so it is allocated
+  -- at most 231 times in T, fewer than 256. Set it to false to see a
+  -- duplicate ack complete the slot's fifth owner.
   STRAY_BOUND: true;
 
 type

@@ -13,7 +13,7 @@ const
   BROKEN: false;
 
   -- Stray acks are gone before their slot's generation comes round again,
-  -- the same assumption as in the message model.
+  -- the same assumption as in the message model, where the bound is derived.
   STRAY_BOUND: true;
 
 type

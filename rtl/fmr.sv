@@ -116,7 +116,7 @@ module fmr
   logic [6:0]              offer_slot [2];
   logic [1:0]              quiet;
   logic [7:0]              free_count [2];
-  logic [3:0]              allocated_generation [2];
+  generation_t             allocated_generation [2];
   logic                    row_credit;
   logic                    hole;
   logic [1:0]              waiting [2];
@@ -137,7 +137,7 @@ module fmr
   logic [4:0]              descriptor_index [2];
   logic [1:0]              matched_valid;
   request_info_t           matched_info [2];
-  logic [3:0]              matched_generation [2];
+  generation_t             matched_generation [2];
   logic [1:0]              placed_valid;
   placement_t              placed [2];
 

@@ -19,7 +19,7 @@ module fmr_ack_route
   logic                     reset_q;
   logic                     ready_q;
   logic [STREAMS-1:0]       port_valid;
-  logic [STREAMS-1:0][19:0] port_data;
+  logic [STREAMS-1:0][23:0] port_data;
 
   always_ff @(posedge clk) begin
     reset_q <= reset_in;
@@ -47,7 +47,7 @@ module fmr_ack_route
 
   always_ff @(posedge clk) begin
     for (int stream = 0; stream < STREAMS; stream++) begin
-      port_data[stream] <= ack_tdata[stream][19:0];
+      port_data[stream] <= ack_tdata[stream][23:0];
     end
   end
 
@@ -56,10 +56,10 @@ module fmr_ack_route
     for (int stream = 0; stream < STREAMS; stream++) begin
       logic [$bits(ack_t)-2:0] fields;
       fields = {port_data[stream][7:1],
-                port_data[stream][11:8],
-                port_data[stream][13:12],
-                port_data[stream][15:14],
-                port_data[stream][19:16] != 4'd0};
+                port_data[stream][15:8],
+                port_data[stream][17:16],
+                port_data[stream][19:18],
+                port_data[stream][23:20] != 4'd0};
       lane0_acks[stream] = {port_valid[stream] && !port_data[stream][0], fields};
       lane1_acks[stream] = {port_valid[stream] && port_data[stream][0], fields};
     end

@@ -365,7 +365,7 @@ module fmr_egress_xbar
     end
 
     assign egr_tvalid[stream] = port_valid[stream] && !port_reset;
-    assign egr_tdata[stream] = {30'd0,
+    assign egr_tdata[stream] = {26'd0,
                                 port_copy[stream].attempt,
                                 port_copy[stream].replica,
                                 port_copy[stream].generation,

@@ -12,7 +12,13 @@ package fmr_pkg;
   localparam int ORDER_DEPTH = 16;         // complete slots waiting for the context port
   localparam int QUIET_CYCLES = 768;       // three epochs of the reset epoch length
   localparam int MINIMUM_EPOCH = 128;
+  localparam int MAXIMUM_EPOCH = 768;
   localparam logic [15:0] RESET_EPOCH = 16'd256;
+
+  // A slot is held at least 10 cycles per allocation, so the longest timeout interval of
+  // 2,304 cycles holds at most 231 allocations, and an ack returned within it never meets
+  // its own generation on a newer owner of the slot.
+  typedef logic [7:0] generation_t;
 
   // OPCODES
   localparam logic [3:0] OPCODE_READ = 4'd0;
@@ -75,7 +81,7 @@ package fmr_pkg;
   // PLACEMENT RESULT
   typedef struct packed {
     request_fields_t request;
-    logic [3:0]      generation;
+    generation_t     generation;
     logic [1:0]      replicas;
     logic [2:0][5:0] nodes;
     logic [15:0]     key;
@@ -84,7 +90,7 @@ package fmr_pkg;
 
   // TRACKER CONTEXT (two 64-bit register file words)
   typedef struct packed {
-    logic [3:0]      generation;
+    generation_t     generation;
     logic [15:0]     length;
     logic [39:0]     offset;
     logic [15:0]     key;
@@ -98,6 +104,7 @@ package fmr_pkg;
   // The two register file words of a slot. The replica in use lives in the upper word, which
   // a reissue rewrites.
   typedef struct packed {
+    generation_t     generation;
     logic [15:0]     key;
     logic [2:0][5:0] nodes;
     logic [1:0]      replicas;
@@ -108,7 +115,6 @@ package fmr_pkg;
 
   typedef struct packed {
     logic [1:0]  replica;
-    logic [3:0]  generation;
     logic [15:0] length;
     logic [39:0] offset;
   } context_high_t;
@@ -134,7 +140,7 @@ package fmr_pkg;
     logic [15:0]     length;
     logic [15:0]     key;
     logic [6:0]      slot;
-    logic [3:0]      generation;
+    generation_t     generation;
   } entry_t;
 
   // STREAM QUEUE ENTRY (node bits 1:0 are the stream number)
@@ -148,14 +154,14 @@ package fmr_pkg;
     logic [15:0] length;
     logic [15:0] key;
     logic [6:0]  slot;
-    logic [3:0]  generation;
+    generation_t generation;
   } copy_t;
 
   // ACK (after the lane split)
   typedef struct packed {
     logic       valid;
     logic [6:0] slot;
-    logic [3:0] generation;
+    generation_t generation;
     logic [1:0] replica;
     logic [1:0] attempt;
     logic       error;

@@ -11,7 +11,7 @@ module fmr_placement
   input  logic [4:0]    descriptor_index,
   input  logic          matched_valid,
   input  request_info_t matched_info,
-  input  logic [3:0]    matched_generation,
+  input  generation_t   matched_generation,
 
   // CONFIGURATION ACCESS
   input  logic          config_word0,
@@ -56,7 +56,7 @@ module fmr_placement
 
   logic            described_valid;
   request_fields_t described_fields;
-  logic [3:0]      described_generation;
+  generation_t     described_generation;
   logic [11:0]     described_byte;
   logic [1:0]    described_replicas;
   logic [15:0]   described_key;

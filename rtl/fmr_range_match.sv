@@ -10,7 +10,7 @@ module fmr_range_match
   // FROM INGRESS
   input  logic                           issue,
   input  request_info_t                  issue_info,
-  input  logic [3:0]                     allocated_generation,   // valid in the cycle after issue
+  input  generation_t                    allocated_generation,   // valid in the cycle after issue
 
   // RANGE TABLE
   input  logic [RANGE_ENTRIES-1:0][35:0] boundaries,
@@ -23,7 +23,7 @@ module fmr_range_match
   // TO PLACEMENT
   output logic                           matched_valid,
   output request_info_t                  matched_info,
-  output logic [3:0]                     matched_generation,
+  output generation_t                    matched_generation,
 
   output logic                           idle
 );

@@ -15,7 +15,7 @@ module fmr_tracker
   output logic              offer_valid,
   output logic [6:0]        offer_slot,
   input  logic              take,
-  output logic [3:0]        allocated_generation,
+  output generation_t       allocated_generation,
   output logic              quiet,
   output logic [7:0]        free_count,
 
@@ -72,7 +72,7 @@ module fmr_tracker
 
   // SLOT REGISTERS
   slot_state_t state [SLOTS];
-  logic [3:0]  generation [SLOTS];
+  generation_t generation [SLOTS];
   logic [1:0]  attempt [SLOTS];
   logic [2:0]  pending [SLOTS];        // acks still expected
   logic [2:0]  unsent [SLOTS];         // copies not yet taken by an egress port
@@ -93,13 +93,22 @@ module fmr_tracker
   assign quiet = quiet_count != 10'(QUIET_CYCLES);
 
   // EPOCH SWEEP
-  // Slot i is visited in cycle i of every epoch. An epoch is never shorter than the 128
-  // slots, whatever software wrote.
+  // Slot i is visited in cycle i of every epoch. Whatever software wrote, an epoch is never
+  // shorter than the 128 slots, and never longer than 768 cycles, which keeps a timeout
+  // interval too short for the slot generation to wrap.
   logic [15:0]      epoch_count;
   logic [15:0]      epoch_last;
   logic [SLOTS-1:0] visit;
 
-  assign epoch_last = (epoch_length < 16'(MINIMUM_EPOCH)) ? 16'(MINIMUM_EPOCH - 1) : epoch_length - 16'd1;
+  always_comb begin
+    if (epoch_length < 16'(MINIMUM_EPOCH)) begin
+      epoch_last = 16'(MINIMUM_EPOCH - 1);
+    end else if (epoch_length > 16'(MAXIMUM_EPOCH)) begin
+      epoch_last = 16'(MAXIMUM_EPOCH - 1);
+    end else begin
+      epoch_last = epoch_length - 16'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset_q) begin
@@ -118,7 +127,7 @@ module fmr_tracker
   logic [SLOTS-1:0] offer_select;
   logic [SLOTS-1:0] offer_candidates;
   logic [SLOTS-1:0] offer_next;
-  logic [3:0]       offered_generation;
+  generation_t      offered_generation;
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -143,7 +152,7 @@ module fmr_tracker
   end
 
   always_comb begin
-    offered_generation = 4'd0;
+    offered_generation = '0;
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (offer_select[slot]) begin
         offered_generation = offered_generation | generation[slot];
@@ -152,7 +161,7 @@ module fmr_tracker
   end
 
   always_ff @(posedge clk) begin
-    allocated_generation <= offered_generation + 4'd1;
+    allocated_generation <= offered_generation + 1'b1;
   end
 
   // FREE SLOT COUNT
@@ -193,7 +202,7 @@ module fmr_tracker
   logic [39:0]      decide_offset;
   logic [15:0]      decide_length;
   logic [15:0]      decide_key;
-  logic [3:0]       decide_generation;
+  generation_t      decide_generation;
   logic             order_head_timed_out;
   logic             write_valid;
   logic [6:0]       write_slot;
@@ -271,10 +280,10 @@ module fmr_tracker
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 4; index++) begin
-      logic [3:0] slot_generation;
+      generation_t slot_generation;
       logic [1:0] slot_attempt;
       logic       slot_active;
-      slot_generation = 4'd0;
+      slot_generation = '0;
       slot_attempt = 2'd0;
       slot_active = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -302,7 +311,7 @@ module fmr_tracker
   // Acks are applied first, so a slot whose last ack lands on its sweep visit completes and
   // is not expired.
   slot_state_t state_next [SLOTS];
-  logic [3:0]  generation_next [SLOTS];
+  generation_t generation_next [SLOTS];
   logic [1:0]  attempt_next [SLOTS];
   logic [2:0]  pending_next [SLOTS];
   logic [2:0]  unsent_next [SLOTS];
@@ -345,7 +354,7 @@ module fmr_tracker
         SLOT_FREE: begin
           if (take_select[slot]) begin
             state_next[slot] = SLOT_RESERVED;
-            generation_next[slot] = generation[slot] + 4'd1;
+            generation_next[slot] = generation[slot] + 1'b1;
           end
         end
         SLOT_RESERVED, SLOT_RETRY: begin
@@ -413,7 +422,7 @@ module fmr_tracker
     for (int slot = 0; slot < SLOTS; slot++) begin
       if (reset_q) begin
         state[slot] <= SLOT_FREE;
-        generation[slot] <= 4'd0;
+        generation[slot] <= '0;
         pending[slot] <= 3'b000;
         unsent[slot] <= 3'b000;
       end else begin
@@ -532,8 +541,8 @@ module fmr_tracker
   end
 
   // CONTEXT MEMORIES
-  // Word 0 is written once per request. Word 1 holds the replica in use and is written again
-  // when a read moves to another replica.
+  // Word 0 is written once per request and holds the generation. Word 1 holds the replica in
+  // use and is written again when a read moves to another replica.
   context_low_t  record_low;
   context_high_t record_high;
   context_high_t retry_high;
@@ -544,6 +553,7 @@ module fmr_tracker
   logic          high_write;
 
   always_comb begin
+    record_low.generation = record_context.generation;
     record_low.key = record_context.key;
     record_low.nodes = record_context.nodes;
     record_low.replicas = record_context.replicas;
@@ -551,11 +561,9 @@ module fmr_tracker
     record_low.opcode = record_context.opcode;
     record_low.tag = record_context.tag;
     record_high.replica = record.replica;
-    record_high.generation = record_context.generation;
     record_high.length = record_context.length;
     record_high.offset = record_context.offset;
     retry_high.replica = decide_replica;
-    retry_high.generation = decide_generation;
     retry_high.length = decide_length;
     retry_high.offset = decide_offset;
   end
@@ -669,7 +677,7 @@ module fmr_tracker
       decide_offset <= fetched_high.offset;
       decide_length <= fetched_high.length;
       decide_key <= fetched_low.key;
-      decide_generation <= fetched_high.generation;
+      decide_generation <= fetched_low.generation;
     end
   end
 

@@ -259,6 +259,17 @@ module fmr_tb;
     shadow_epoch = DEFAULT_EPOCH;
   endtask
 
+  // Epoch the sweep runs with, the register value held to 128..768 cycles
+  function automatic int epoch_cycles();
+    if (shadow_epoch < MINIMUM_EPOCH) begin
+      return MINIMUM_EPOCH;
+    end
+    if (shadow_epoch > MAXIMUM_EPOCH) begin
+      return MAXIMUM_EPOCH;
+    end
+    return shadow_epoch;
+  endfunction
+
   // REQUEST RECORDS
   typedef struct {
     int lane;
@@ -447,7 +458,7 @@ module fmr_tb;
       end
     end
     data = ack_data(requests[id].lane, requests[id].slot, requests[id].generation, replica, attempt, status);
-    data[61:20] = 42'(random_next());
+    data[61:24] = 38'(random_next());
     if (ack_hold || (barrier_active && requests[id].record >= 0 && attempt == 0)) begin
       held.due = delay;
       held.data = data;
@@ -463,10 +474,10 @@ module fmr_tb;
     end
     if (requests[id].record < 0 && chance(ack_junk_percent)) begin
       if (chance(50)) begin
-        data[13:12] = 2'd3;
+        data[17:16] = 2'd3;
       end
       else begin
-        data[15:14] = data[15:14] + 2'd2;
+        data[19:18] = data[19:18] + 2'd2;
       end
       schedule_ack(random_range(0, 3), accepted_edge + random_range(1, ack_delay_max), data);
     end
@@ -513,7 +524,7 @@ module fmr_tb;
   endtask
 
   function automatic longint earliest_expiry(int id);
-    return requests[id].armed + 2 * longint'(shadow_epoch);
+    return requests[id].armed + 2 * longint'(epoch_cycles());
   endfunction
 
   function automatic int next_untried(int id);
@@ -813,10 +824,10 @@ module fmr_tb;
     node = int'(data[5:0]);
     lane = int'(data[82]);
     slot = int'(data[89:83]);
-    generation = int'(data[93:90]);
-    replica = int'(data[95:94]);
-    attempt = int'(data[97:96]);
-    if (data[127:98] != 0 || data[65:63] != 0) begin
+    generation = int'(data[97:90]);
+    replica = int'(data[99:98]);
+    attempt = int'(data[101:100]);
+    if (data[127:102] != 0 || data[65:63] != 0) begin
       $sformat(text, "stream %0d descriptor has nonzero unused bits or opcode %0d", stream, data[65:62]);
       fail(text);
     end
@@ -1054,10 +1065,10 @@ module fmr_tb;
     int id;
     lane = int'(data[0]);
     slot = int'(data[7:1]);
-    generation = int'(data[11:8]);
-    replica = int'(data[13:12]);
-    attempt = int'(data[15:14]);
-    status = int'(data[19:16]);
+    generation = int'(data[15:8]);
+    replica = int'(data[17:16]);
+    attempt = int'(data[19:18]);
+    status = int'(data[23:20]);
     id = bound_valid[lane][slot] ? bound_request[lane][slot] : -1;
     if (id >= 0 && requests[id].generation == generation && attempt == 1) begin
       requests[id].probe_ack_edge = edge_time;
@@ -1181,7 +1192,7 @@ module fmr_tb;
         if (valid_edge - 12 > lower && completion_ready_percent[lane] >= 100) begin
           lower = valid_edge - 12;
         end
-        quarantine_until[lane][requests[id].slot] = lower + 3 * longint'(shadow_epoch);
+        quarantine_until[lane][requests[id].slot] = lower + 3 * longint'(epoch_cycles());
         expected_status = STATUS_TIMEOUT;
       end
       else begin
@@ -1416,12 +1427,12 @@ module fmr_tb;
         if (egress_fire[stream]) $display("%0d egr%0d op %0d lane %0d slot %0d gen %0d replica %0d attempt %0d node %0d length %0d",
                                           now, stream, egress_value[stream][65:62], egress_value[stream][82],
                                           egress_value[stream][89:83],
-                                          egress_value[stream][93:90], egress_value[stream][95:94],
-                                          egress_value[stream][97:96], egress_value[stream][5:0],
+                                          egress_value[stream][97:90], egress_value[stream][99:98],
+                                          egress_value[stream][101:100], egress_value[stream][5:0],
                                           egress_value[stream][61:46]);
         if (ack_fire[stream]) $display("%0d ack%0d lane %0d slot %0d gen %0d replica %0d attempt %0d status %0d", now,
-                                       stream, ack_value[stream][0], ack_value[stream][7:1], ack_value[stream][11:8],
-                                       ack_value[stream][13:12], ack_value[stream][15:14], ack_value[stream][19:16]);
+                                       stream, ack_value[stream][0], ack_value[stream][7:1], ack_value[stream][15:8],
+                                       ack_value[stream][17:16], ack_value[stream][19:18], ack_value[stream][23:20]);
       end
     end
     for (int lane = 0; lane < 2; lane++) begin
@@ -1849,7 +1860,7 @@ module fmr_tb;
     barrier_active = 0;
     release_held_acks();
     foreach (phase_ids[index]) begin
-      wait_done(phase_ids[index], 8 * 3 * shadow_epoch + 2000);
+      wait_done(phase_ids[index], 8 * 3 * epoch_cycles() + 2000);
     end
     repeat (20) @(posedge clk);
     latency_check = 0;
@@ -2222,6 +2233,7 @@ module fmr_tb;
     egress_stall_longer_than_timeout();
     stale_ack_after_reuse();
     duplicate_acks();
+    same_cycle_duplicate_acks();
     wait_idle(4000);
     check_counts_idle();
   endtask
@@ -2257,14 +2269,14 @@ module fmr_tb;
       scheduled.push_back(0);
       repeat (3) @(posedge clk);
     end
-    for (int waited = 0; waited < 11 * shadow_epoch; waited++) begin
+    for (int waited = 0; waited < 11 * epoch_cycles(); waited++) begin
       @(posedge clk);
       #0.01;
       foreach (ids[index]) begin
         id = ids[index];
         if (!scheduled[index] && requests[id].reissue_valid >= 0 && requests[id].attempt == 1) begin
           scheduled[index] = 1;
-          due[index] = requests[id].reissue_valid + 3 * shadow_epoch + FIRST_OFFSET + index;
+          due[index] = requests[id].reissue_valid + 3 * epoch_cycles() + FIRST_OFFSET + index;
           data = ack_data(requests[id].lane, requests[id].slot, requests[id].generation, requests[id].replica, 1, 0);
           schedule_ack(int'(requests[id].nodes[requests[id].replica]) % 4, due[index], data);
         end
@@ -2281,8 +2293,8 @@ module fmr_tb;
     first_drop = 1000;
     foreach (ids[index]) begin
       id = ids[index];
-      wait_done(id, 8 * shadow_epoch);
-      offset = int'(requests[id].probe_ack_edge - requests[id].first_reissue_valid) - 3 * shadow_epoch;
+      wait_done(id, 8 * epoch_cycles());
+      offset = int'(requests[id].probe_ack_edge - requests[id].first_reissue_valid) - 3 * epoch_cycles();
       if (!scheduled[index] || requests[id].probe_ack_edge < 0) begin
         $sformat(text, "sweep scan read %0d was never reissued or never got its second ack", id);
         fail(text);
@@ -2307,16 +2319,16 @@ module fmr_tb;
     int ticket_write;
     int read_id;
     int write_id;
-    egress_stall_until[3] = now + 3 * shadow_epoch + 150;
+    egress_stall_until[3] = now + 3 * epoch_cycles() + 150;
     push_request(0, OPCODE_READ, {16'd0, 36'h00140, 12'h100}, unique_length(0), allocate_tag(0), -1, 0, 0,
                  ticket_read);
     push_request(1, OPCODE_WRITE, {16'd0, 36'h00150, 12'h100}, unique_length(1), allocate_tag(1), -1, 0, 0,
                  ticket_write);
     wait_ticket(ticket_read, 1000, read_id);
     wait_ticket(ticket_write, 1000, write_id);
-    wait_done(read_id, 8 * shadow_epoch);
-    wait_done(write_id, 8 * shadow_epoch);
-    if (requests[read_id].armed - requests[read_id].accepted < 3 * shadow_epoch) begin
+    wait_done(read_id, 8 * epoch_cycles());
+    wait_done(write_id, 8 * epoch_cycles());
+    if (requests[read_id].armed - requests[read_id].accepted < 3 * epoch_cycles()) begin
       fail("egress stall did not hold the read's copy for a timeout interval");
     end
   endtask
@@ -2331,7 +2343,7 @@ module fmr_tb;
     stale_ack_hook = 1;
     set_acks(60, 120, 0, 10, 0, 1);
     start_traffic(60, 40, 3);
-    repeat (3 * shadow_epoch + 400) @(posedge clk);
+    repeat (3 * epoch_cycles() + 400) @(posedge clk);
     stop_traffic();
     wait_idle(4000);
     stale_ack_hook = 0;
@@ -2349,6 +2361,76 @@ module fmr_tb;
     repeat (600) @(posedge clk);
     stop_traffic();
     wait_idle(4000);
+  endtask
+
+  // Two copies of one ack on two streams at one edge, for a read on lane 0 and a
+  // triple write on lane 1: each must clear its bit once, complete its request
+  // once and, for the read, lower the load count once.
+  task automatic same_cycle_duplicate_acks();
+    int ticket_read;
+    int ticket_write;
+    int read_id;
+    int write_id;
+    int waited;
+    int full_edges;
+    longint due;
+    logic [63:0] read_ack;
+    logic [63:0] write_ack [3];
+    string text;
+    waited = 0;
+    while (ack_queue[0].size() + ack_queue[1].size() + ack_queue[2].size() + ack_queue[3].size() > 0 &&
+           waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    push_request(0, OPCODE_READ, {16'd0, 36'h00100, 12'h300}, unique_length(0), allocate_tag(0), -1, 0, 1,
+                 ticket_read);
+    push_request(1, OPCODE_WRITE, {16'd0, 36'h00100, 12'h340}, unique_length(1), allocate_tag(1), -1, 0, 1,
+                 ticket_write);
+    wait_ticket(ticket_read, 1000, read_id);
+    wait_ticket(ticket_write, 1000, write_id);
+    waited = 0;
+    while ((requests[read_id].pick < 0 || requests[write_id].copies_accepted != 3'b111) && waited < 1000) begin
+      @(posedge clk);
+      waited++;
+    end
+    #0.01;
+    if (requests[read_id].pick < 0 || requests[write_id].copies_accepted != 3'b111) begin
+      fail("same-cycle duplicates: copies did not leave");
+      return;
+    end
+
+    read_ack = ack_data(0, requests[read_id].slot, requests[read_id].generation, requests[read_id].replica, 0, 0);
+    for (int replica = 0; replica < 3; replica++) begin
+      write_ack[replica] = ack_data(1, requests[write_id].slot, requests[write_id].generation, replica, 0, 0);
+    end
+    due = now + 4;
+    schedule_ack(0, due, read_ack);
+    schedule_ack(1, due, read_ack);
+    schedule_ack(2, due, write_ack[0]);
+    schedule_ack(3, due, write_ack[0]);
+    schedule_ack(0, due + 1, write_ack[1]);
+    schedule_ack(1, due + 1, write_ack[1]);
+    schedule_ack(2, due + 1, write_ack[2]);
+    schedule_ack(3, due + 1, write_ack[2]);
+
+    // Both edges must take all four streams at once.
+    full_edges = 0;
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      @(posedge clk);
+      #0.01;
+      if (ack_valid === 4'b1111 && ack_ready === 4'b1111) begin
+        full_edges++;
+      end
+    end
+    if (full_edges != 2) begin
+      $sformat(text, "same-cycle duplicates: %0d edges took four acks, expected 2", full_edges);
+      fail(text);
+    end
+    wait_done(read_id, 100);
+    wait_done(write_id, 100);
+    wait_idle(1000);
+    check_counts_idle();
   endtask
 
   // rst_n alone in mid-traffic

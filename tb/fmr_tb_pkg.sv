@@ -23,6 +23,8 @@ package fmr_tb_pkg;
   localparam int NODES = 64;
   localparam int SLOTS = 128;
   localparam int DEFAULT_EPOCH = 256;
+  localparam int MINIMUM_EPOCH = 128;
+  localparam int MAXIMUM_EPOCH = 768;
 
   // CASE RECORDS
   localparam int KIND_END = 0;
@@ -68,10 +70,10 @@ package fmr_tb_pkg;
     data = '0;
     data[0] = lane[0];
     data[7:1] = slot[6:0];
-    data[11:8] = generation[3:0];
-    data[13:12] = replica[1:0];
-    data[15:14] = attempt[1:0];
-    data[19:16] = status[3:0];
+    data[15:8] = generation[7:0];
+    data[17:16] = replica[1:0];
+    data[19:18] = attempt[1:0];
+    data[23:20] = status[3:0];
     return data;
   endfunction
 
