@@ -667,6 +667,16 @@ def case_timeout():
                  ack_stream_offset=2)
     case.request(0, WRITE, page_address(0x00150, 0x40), acks=[ACK_SILENT, ACK_SILENT])
     case.end_phase()
+
+    # One and two healthy replicas on each lane: a single replica times out
+    # without a reissue, two replicas wrap back to neither.
+    case.begin_phase(ack_delay=30)
+    for lane in (0, 1):
+        case.request(lane, READ, page_address(0x00110, 0x80 + 0x10 * lane), acks=[ACK_SILENT])
+        case.request(lane, READ, page_address(0x00170 + lane, 0x10), acks=[ACK_SILENT, ACK_SILENT])
+        case.request(lane, READ, page_address(0x00172 + lane, 0x10), acks=[ACK_SILENT, ACK_OK])
+        case.request(lane, WRITE, page_address(0x00110, 0x100 + 0x10 * lane), acks=[ACK_SILENT])
+    case.end_phase()
     return case
 
 

@@ -312,6 +312,7 @@ module fmr_tb;
     logic [2:0][31:0] departure;            // stream sequence number of each replica's first copy
     int reissues;
     bit discarded;
+    int completed_status;                   // status seen at the completion port
   } request_t;
 
   request_t requests [MAX_REQUESTS];
@@ -355,6 +356,7 @@ module fmr_tb;
   int stale_acks_sent;
   int quarantine_reuses;
   longint quarantine_margin;
+  longint last_timeout_completion;
   int matched_acks;
   int ambiguous_acks;
   longint accepted_total;
@@ -686,6 +688,7 @@ module fmr_tb;
     entry.departure = '0;
     entry.reissues = 0;
     entry.discarded = 0;
+    entry.completed_status = -1;
     accepted_total++;
 
     // tready is a register, so each lane may take one request on the edge
@@ -857,18 +860,6 @@ module fmr_tb;
         $sformat(text, "lane %0d slot %0d allocated again with generation %0d unchanged", lane, slot, generation);
         fail(text);
       end
-      if (valid_edge < quarantine_until[lane][slot]) begin
-        $sformat(text, "lane %0d slot %0d reused %0d cycles before its quarantine ends", lane, slot,
-                 quarantine_until[lane][slot] - valid_edge);
-        fail(text);
-      end
-      else if (quarantine_until[lane][slot] > 0) begin
-        quarantine_reuses++;
-        if (quarantine_margin < 0 || valid_edge - quarantine_until[lane][slot] < quarantine_margin) begin
-          quarantine_margin = valid_edge - quarantine_until[lane][slot];
-        end
-        quarantine_until[lane][slot] = 0;
-      end
       for (int index = 0; index < unbound[lane].size(); index++) begin
         if (requests[unbound[lane][index]].length == int'(data[61:46]) &&
             requests[unbound[lane][index]].opcode == int'(data[65:62])) begin
@@ -882,6 +873,20 @@ module fmr_tb;
                  data[61:46]);
         fail(text);
         return;
+      end
+
+      // The slot was allocated at the edge that accepted its new request.
+      if (requests[id].accepted < quarantine_until[lane][slot]) begin
+        $sformat(text, "lane %0d slot %0d allocated again %0d cycles before its quarantine ends", lane, slot,
+                 quarantine_until[lane][slot] - requests[id].accepted);
+        fail(text);
+      end
+      else if (quarantine_until[lane][slot] > 0) begin
+        quarantine_reuses++;
+        if (quarantine_margin < 0 || requests[id].accepted - quarantine_until[lane][slot] < quarantine_margin) begin
+          quarantine_margin = requests[id].accepted - quarantine_until[lane][slot];
+        end
+        quarantine_until[lane][slot] = 0;
       end
       requests[id].bound = 1;
       requests[id].slot = slot;
@@ -1188,11 +1193,12 @@ module fmr_tb;
             end
           end
         end
-        lower = earliest_expiry(id);
-        if (valid_edge - 12 > lower && completion_ready_percent[lane] >= 100) begin
-          lower = valid_edge - 12;
-        end
+        // The quarantine counts from the completion. Under completion
+        // back-pressure the port may show it late, so the bound then falls
+        // back to the earliest expiry.
+        lower = (completion_ready_percent[lane] >= 100) ? valid_edge : earliest_expiry(id);
         quarantine_until[lane][requests[id].slot] = lower + 3 * longint'(epoch_cycles());
+        last_timeout_completion = valid_edge;
         expected_status = STATUS_TIMEOUT;
       end
       else begin
@@ -1243,6 +1249,7 @@ module fmr_tb;
                requests[id].record, status, record_field(requests[id].record, 100, 4));
       fail(text);
     end
+    requests[id].completed_status = status;
     requests[id].done = 1;
     tag_owner[lane][tag] = -1;
     tag_reserved[lane][tag] = 0;
@@ -2225,23 +2232,30 @@ module fmr_tb;
     wait_idle(4000);
   endtask
 
+  // Offset of the ack on the sweep's cycle, found by ack_on_sweep_cycle
+  int sweep_cycle_boundary;
+
   task automatic test_timeout();
     run_case(case_path);
     set_ports(100, 100, 0);
     set_acks(10, 40, 0, 0, 0, 0);
+    ack_on_sweep_cycle();
     sweep_boundary_scan();
     egress_stall_longer_than_timeout();
     stale_ack_after_reuse();
     duplicate_acks();
     same_cycle_duplicate_acks();
+    full_tracker_after_quarantine();
     wait_idle(4000);
     check_counts_idle();
   endtask
 
   // Reads whose second attempt gets its ack at offsets around the expiry
-  // found for the first attempt. Attempt 1 expires exactly three epochs
-  // after attempt 0 did, so one offset lands on the sweep's cycle: acks up to
-  // it must complete the read, later ones must be dropped and reissued.
+  // found for the first attempt, as in the sweep-cycle probes but in
+  // consecutive slots. Their expiries queue for the retry path, so a first
+  // reissue leaves as early as a probe's or later. An ack after the probes'
+  // boundary offset therefore lands after the visit, and that read must be
+  // dropped and reissued. Acks up to it may go either way.
   task automatic sweep_boundary_scan();
     localparam int FIRST_OFFSET = -40;
     localparam int LAST_OFFSET = 3;
@@ -2307,9 +2321,134 @@ module fmr_tb;
       end
     end
     $display("sweep scan: acks up to offset %0d matched, from offset %0d dropped", last_complete, first_drop);
-    if (first_drop != last_complete + 1) begin
-      fail("sweep scan did not show one boundary between matched and dropped acks");
+    if (last_complete > sweep_cycle_boundary) begin
+      $sformat(text, "sweep scan matched an ack at offset %0d, after the sweep's cycle at offset %0d", last_complete,
+               sweep_cycle_boundary);
+      fail(text);
     end
+    if (last_complete < FIRST_OFFSET || first_drop > LAST_OFFSET) begin
+      fail("sweep scan saw no matched or no dropped second ack");
+    end
+  endtask
+
+  // Reads whose last ack lands on the sweep's visit of their slot at the
+  // expiring age. The phase of the sweep is free, so the visit is found from
+  // the reads themselves: a read's second attempt expires exactly 3E after
+  // its first, and probe j takes that attempt's ack at offset FIRST_OFFSET + j
+  // from its first reissue plus 3E. The probes sit SPACING slots apart and
+  // fillers hold the slots between them, so no two expiries share the retry
+  // path and every first reissue leaves equally long after its expiry. The
+  // last offset that still completes is the ack on the visit: that read must
+  // complete with status 0 after one reissue, every later one must be dropped
+  // and reissued, and both lanes must agree on the offset.
+  task automatic ack_on_sweep_cycle();
+    localparam int PROBES = 24;
+    localparam int SPACING = 4;
+    localparam int FIRST_OFFSET = -20;
+    int probes [2][$];
+    int fillers [$];
+    int tickets [$];
+    bit filler_ticket [$];
+    bit scheduled [2][PROBES];
+    int boundary [2];
+    int ticket;
+    int id;
+    int offset;
+    bit ragged;
+    logic [63:0] data;
+    string text;
+    wait_idle(4000);
+    set_acks(10, 40, 0, 0, 0, 0);
+
+    // Probes and fillers, lane 1 shifted by half a spacing
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int index = 0; index < PROBES * SPACING; index++) begin
+        filler_ticket.push_back((index + lane * SPACING / 2) % SPACING != 0);
+        push_request(lane, OPCODE_READ, {16'd0, 36'h00100, 12'(16 * (index % 200))}, unique_length(lane),
+                     allocate_tag(lane), -1, 0, 1, ticket);
+        tickets.push_back(ticket);
+      end
+    end
+    foreach (tickets[index]) begin
+      wait_ticket(tickets[index], 4000, id);
+      if (filler_ticket[index]) begin
+        fillers.push_back(id);
+      end
+      else begin
+        probes[requests[id].lane].push_back(id);
+      end
+    end
+
+    // Fillers are answered once every copy has left, so they hold their slots until then.
+    foreach (fillers[index]) begin
+      while (requests[fillers[index]].pick < 0) begin
+        @(posedge clk);
+      end
+    end
+    foreach (probes[lane, index]) begin
+      while (requests[probes[lane][index]].pick < 0) begin
+        @(posedge clk);
+      end
+    end
+    #0.01;
+    foreach (fillers[index]) begin
+      id = fillers[index];
+      data = ack_data(requests[id].lane, requests[id].slot, requests[id].generation, requests[id].replica, 0, 0);
+      schedule_ack(int'(requests[id].nodes[requests[id].replica]) % 4, now + 2 + index / 4, data);
+    end
+
+    for (int waited = 0; waited < 8 * epoch_cycles(); waited++) begin
+      @(posedge clk);
+      #0.01;
+      foreach (probes[lane, index]) begin
+        id = probes[lane][index];
+        if (!scheduled[lane][index] && requests[id].reissues == 1) begin
+          scheduled[lane][index] = 1;
+          data = ack_data(lane, requests[id].slot, requests[id].generation, requests[id].replica, 1, 0);
+          schedule_ack(int'(requests[id].nodes[requests[id].replica]) % 4,
+                       requests[id].first_reissue_valid + 3 * epoch_cycles() + FIRST_OFFSET + index, data);
+        end
+        if (requests[id].reissues == 2 && !requests[id].done && requests[id].last_ack < requests[id].armed) begin
+          data = ack_data(lane, requests[id].slot, requests[id].generation, requests[id].replica, 2, 0);
+          schedule_ack(int'(requests[id].nodes[requests[id].replica]) % 4, now + 10, data);
+          requests[id].last_ack = now + 10;
+        end
+      end
+    end
+
+    for (int lane = 0; lane < 2; lane++) begin
+      boundary[lane] = FIRST_OFFSET - 1;
+      ragged = 0;
+      foreach (probes[lane][index]) begin
+        id = probes[lane][index];
+        wait_done(id, 8 * epoch_cycles());
+        offset = int'(requests[id].probe_ack_edge - requests[id].first_reissue_valid) - 3 * epoch_cycles();
+        if (requests[id].probe_ack_edge < 0 || offset != FIRST_OFFSET + index) begin
+          $sformat(text, "sweep-cycle probe %0d (lane %0d) took its ack at offset %0d, planned %0d", id, lane,
+                   offset, FIRST_OFFSET + index);
+          fail(text);
+        end
+        if (requests[id].reissues == 1 && requests[id].completed_status == STATUS_OK) begin
+          ragged = ragged || boundary[lane] != FIRST_OFFSET + index - 1;
+          boundary[lane] = FIRST_OFFSET + index;
+        end
+        else if (requests[id].reissues != 2) begin
+          $sformat(text, "sweep-cycle probe %0d (lane %0d) reissued %0d times, completed with status %0d", id, lane,
+                   requests[id].reissues, requests[id].completed_status);
+          fail(text);
+        end
+      end
+      $display("sweep cycle: lane %0d acks up to offset %0d complete the read", lane, boundary[lane]);
+      if (ragged || boundary[lane] < FIRST_OFFSET || boundary[lane] >= FIRST_OFFSET + PROBES - 1) begin
+        $sformat(text, "sweep-cycle probes of lane %0d show no single boundary inside offsets %0d to %0d", lane,
+                 FIRST_OFFSET, FIRST_OFFSET + PROBES - 1);
+        fail(text);
+      end
+    end
+    if (boundary[0] != boundary[1]) begin
+      fail("the two lanes place the ack on the sweep's cycle at different offsets");
+    end
+    sweep_cycle_boundary = boundary[0];
   endtask
 
   // A read and a write queued behind a stalled stream for longer than the
@@ -2351,6 +2490,52 @@ module fmr_tb;
       schedule_ack(index % 4, now + 2 + index, stale_acks[index]);
     end
     repeat (stale_acks.size() + 20) @(posedge clk);
+  endtask
+
+  // Full trackers after quarantines: a slot leaves quarantine into the free
+  // count once, so each lane again takes exactly its 128 slots and stalls.
+  task automatic full_tracker_after_quarantine();
+    int ticket;
+    int waited;
+    longint last_accepted;
+    string text;
+    wait_idle(4000);
+    if (last_timeout_completion < 0) begin
+      fail("full tracker after quarantine: no slot timed out before");
+    end
+    while (now < last_timeout_completion + 5 * epoch_cycles()) begin
+      @(posedge clk);
+    end
+
+    // The longest epoch keeps the held reads from expiring while the trackers fill.
+    config_op(OPCODE_CONFIG_WRITE, 5, 0, 64'(MAXIMUM_EPOCH), -1);
+    ack_hold = 1;
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int count = 0; count < 140; count++) begin
+        push_request(lane, OPCODE_READ, {16'd0, 36'h00100, 12'(16 * count)}, unique_length(lane),
+                     allocate_tag(lane), -1, 0, 0, ticket);
+      end
+    end
+    waited = 0;
+    last_accepted = accepted_total;
+    while (waited < 60) begin
+      @(posedge clk);
+      waited++;
+      if (accepted_total != last_accepted) begin
+        waited = 0;
+        last_accepted = accepted_total;
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      if (outstanding[lane] != MAX_OUTSTANDING || req_ready[lane] !== 1'b0) begin
+        $sformat(text, "full tracker after quarantine: lane %0d holds %0d requests with tready %b", lane,
+                 outstanding[lane], req_ready[lane]);
+        fail(text);
+      end
+    end
+    ack_hold = 0;
+    release_held_acks();
+    wait_idle(4000);
   endtask
 
   // Duplicates of every ack, some before the write's other acks
@@ -2435,6 +2620,7 @@ module fmr_tb;
 
   // rst_n alone in mid-traffic
   task automatic test_reset();
+    int ticket;
     longint fall_edge;
     logic [63:0] held [$];
     logic [35:0] boundaries [$];
@@ -2504,6 +2690,16 @@ module fmr_tb;
       fail(text);
     end
     check_same_address_order();
+
+    // Addresses mapped before the reset miss until software sets the valid bits again.
+    for (int lane = 0; lane < 2; lane++) begin
+      push_request(lane, OPCODE_READ, {16'd0, boundaries[0], 12'h100}, unique_length(lane), allocate_tag(lane), -1, 0,
+                   0, ticket);
+      push_request(lane, OPCODE_WRITE, {16'd0, boundaries[boundaries.size() - 1], 12'h200}, unique_length(lane),
+                   allocate_tag(lane), -1, 0, 0, ticket);
+    end
+    wait_idle(1000);
+
     // Only the boundary valid bits are reset; the descriptor and node-group
     // SRAMs keep the tables written before the reset.
     foreach (boundaries[index]) begin
@@ -2702,6 +2898,7 @@ module fmr_tb;
     stale_acks_sent = 0;
     quarantine_reuses = 0;
     quarantine_margin = -1;
+    last_timeout_completion = -1;
     age_order_errors = 0;
     for (int index = 0; index < 8; index++) begin
       recent_writes[index] = 0;
