@@ -1,0 +1,126 @@
+# LAYOUT STAGES
+# Each stage reads the database of the one before and writes its own under $(BUILD)/STAGE. A stage is redone when
+# the content of its inputs or the tool versions change; its stamp is taken after the stage before is up to date.
+LAYOUT_SETTINGS := flow/settings.tcl flow/timing.tcl flow/reports.tcl
+SCAN_SCRIPTS := flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_groups.tcl
+LAYOUT_SDC := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
+LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SETTINGS)
+PLACE_INPUTS := $(BUILD)/floorplan/floorplan.odb flow/place.tcl $(SCAN_SCRIPTS) $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+CTS_INPUTS := $(BUILD)/place/place.odb flow/cts.tcl scripts/hold_share.tcl $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+ROUTE_INPUTS := $(BUILD)/cts/cts.odb flow/route.tcl $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+FINAL_INPUTS := $(BUILD)/route/route.odb flow/final.tcl $(LAYOUT_SETTINGS)
+FINAL_REPORT_INPUTS := $(BUILD)/final/final.odb flow/final_report.tcl scripts/hold_share.tcl scripts/power_sources.py \
+	$(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+
+# $(call layout_stage,STAGE): runs flow/STAGE.tcl, keeping its log and its wall time and peak memory.
+layout_stage = mkdir -p $(BUILD)/$(1) && \
+	RESULTS=$(abspath $(BUILD)) /usr/bin/time -f '$(1): %e s wall, %M KB peak' -o $(BUILD)/$(1)/time.txt \
+	$(call run_layout,flow/$(1).tcl,$(BUILD)/$(1)/$(1).log) > /dev/null || \
+	{ grep -E 'ERROR|Error' $(BUILD)/$(1)/$(1).log | tail -20; exit 1; }; \
+	cat $(BUILD)/$(1)/time.txt
+
+.PHONY: floorplan place cts route final pictures gds floorplan-check floorplan-check-broken hold-share hold-share-broken
+
+floorplan: $(BUILD)/floorplan/floorplan.odb
+place: $(BUILD)/place/place.odb $(BUILD)/pictures/place.png
+cts: $(BUILD)/cts/cts.odb
+route: $(BUILD)/route/route.odb
+final: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(BUILD)/pictures/final.png $(BUILD)/final_report/final.rpt
+pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/pictures/final.png
+gds: $(BUILD)/final/final.gds
+
+$(BUILD)/floorplan/floorplan.stamp: FORCE $(BUILD)/synth.v
+	@$(call stamp,$(FLOORPLAN_INPUTS),'$(TOOL_VERSIONS)')
+
+$(BUILD)/floorplan/floorplan.odb: $(BUILD)/floorplan/floorplan.stamp
+	$(call layout_stage,floorplan)
+
+$(BUILD)/place/place.stamp: FORCE $(BUILD)/floorplan/floorplan.odb
+	@$(call stamp,$(PLACE_INPUTS),'$(TOOL_VERSIONS)')
+
+$(BUILD)/place/place.odb: $(BUILD)/place/place.stamp
+	$(call layout_stage,place)
+
+$(BUILD)/place/place.v $(BUILD)/place/place.def: $(BUILD)/place/place.odb
+
+$(BUILD)/cts/cts.stamp: FORCE $(BUILD)/place/place.odb
+	@$(call stamp,$(CTS_INPUTS),'$(TOOL_VERSIONS)')
+
+$(BUILD)/cts/cts.odb: $(BUILD)/cts/cts.stamp
+	$(call layout_stage,cts)
+
+$(BUILD)/route/route.stamp: FORCE $(BUILD)/cts/cts.odb
+	@$(call stamp,$(ROUTE_INPUTS),'$(TOOL_VERSIONS)')
+
+$(BUILD)/route/route.odb: $(BUILD)/route/route.stamp
+	$(call layout_stage,route)
+
+$(BUILD)/final/final.stamp: FORCE $(BUILD)/route/route.odb
+	@$(call stamp,$(FINAL_INPUTS),'$(TOOL_VERSIONS)')
+
+$(BUILD)/final/final.odb: $(BUILD)/final/final.stamp
+	$(call layout_stage,final)
+
+$(BUILD)/final/final.def $(BUILD)/final/final.v: $(BUILD)/final/final.odb
+
+# The report of the final layout extracts it and times the drop from the bumps, whose feed points come first, from
+# the grid. Their voltage is that of the SS corner, whose power the report reads.
+IR_SUPPLY_VOLTS := 0.63
+
+$(BUILD)/final_report/final_report.stamp: FORCE $(BUILD)/final/final.odb
+	@$(call stamp,$(FINAL_REPORT_INPUTS),'$(TOOL_VERSIONS)')
+
+$(BUILD)/final_report/final.rpt: $(BUILD)/final_report/final_report.stamp
+	mkdir -p $(BUILD)/final_report
+	python3 scripts/power_sources.py $(BUILD)/final/final.def --toml $(BUILD)/final/power_sources.toml \
+		--vsrc $(BUILD)/final/bumps --volts $(IR_SUPPLY_VOLTS)
+	$(call layout_stage,final_report)
+
+# GDS
+# The kit's cells are merged into the routed DEF by their GDS; the fakeregfile has none.
+$(BUILD)/final/final.gds: $(BUILD)/final/final.odb scripts/merge_gds.py
+	GDS_DEF=$(BUILD)/final/final.def GDS_OUT=$@ GDS_LEFS='$(LAYOUT_LEFS)' \
+	GDS_CELLS='$(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds' \
+	GDS_LAYER_MAP=$(PLATFORM_DIR)/KLayout/asap7.lyt GDS_ALLOW_EMPTY='fake.*' \
+	klayout -zz -r scripts/merge_gds.py > $(BUILD)/final/merge_gds.log 2>&1 || { tail -20 $(BUILD)/final/merge_gds.log; exit 1; }
+
+# PICTURES
+# $(call layout_picture,DEF,PNG)
+layout_picture = mkdir -p $(dir $(2)) && QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(LAYOUT_LEFS)' PICTURE_DEF=$(1) \
+	PICTURE_WIDTH=800 PICTURE_FILE=$(abspath $(2)) openroad -no_init -no_splash -exit scripts/layout_picture.tcl \
+	> $(2).log 2>&1 || { tail -20 $(2).log; exit 1; }
+
+$(BUILD)/pictures/floorplan.png: $(BUILD)/floorplan/floorplan.odb scripts/layout_picture.tcl
+	$(call layout_picture,$(BUILD)/floorplan/floorplan.def,$@)
+
+$(BUILD)/pictures/place.png: $(BUILD)/place/place.odb scripts/layout_picture.tcl
+	$(call layout_picture,$(BUILD)/place/place.def,$@)
+
+$(BUILD)/pictures/final.png: $(BUILD)/final/final.odb scripts/layout_picture.tcl
+	$(call layout_picture,$(BUILD)/final/final.def,$@)
+
+# CHECKS
+# Each check must also fail on its broken input in tests/cases, and on nothing else: the log must hold its verdict.
+floorplan_check = RESULTS=$(abspath $(BUILD)) CHECK_EDITS=$(2) \
+	$(call run_layout,scripts/check_floorplan.tcl,$(BUILD)/place/$(1).log) > /dev/null
+
+floorplan-check: $(BUILD)/place/place.odb
+	$(call floorplan_check,check_floorplan,) || { grep -E '^FAIL|Error' $(BUILD)/place/check_floorplan.log; exit 1; }
+	grep '^floorplan check' $(BUILD)/place/check_floorplan.log
+
+floorplan-check-broken: $(BUILD)/place/place.odb
+	! $(call floorplan_check,check_floorplan_broken,tests/cases/floorplan_broken.tcl)
+	grep -E '^FAIL|^floorplan check: FAIL' $(BUILD)/place/check_floorplan_broken.log
+
+hold_share = RESULTS=$(abspath $(BUILD)) HOLD_SHARE_DB=$(BUILD)/final/final.odb CHECK_EDITS=$(2) \
+	$(call run_layout,scripts/hold_share.tcl,$(BUILD)/final/$(1).log) > /dev/null
+
+hold-share: $(BUILD)/final/final.odb
+	$(call hold_share,hold_share,) || { grep -E '^hold share|Error' $(BUILD)/final/hold_share.log; exit 1; }
+	grep '^hold share' $(BUILD)/final/hold_share.log
+
+hold-share-broken: $(BUILD)/final/final.odb
+	! $(call hold_share,hold_share_broken,tests/cases/hold_share_broken.tcl)
+	grep '^hold share: FAIL' $(BUILD)/final/hold_share_broken.log

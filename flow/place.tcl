@@ -1,0 +1,43 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+read_db $results/floorplan/floorplan.odb
+source [file join $root flow timing.tcl]
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+
+# SCAN SWAP
+if {$scan_swap_script ne ""} {
+    source $scan_swap_script
+}
+
+# FIRST GLOBAL PLACEMENT
+# Only for the scan stitch, which orders the chains by location.
+global_placement -density $place_density -skip_io
+if {$scan_stitch_script ne ""} {
+    source $scan_stitch_script
+}
+
+# TIMING-DRIVEN GLOBAL PLACEMENT
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+repair_design
+
+# SETUP REPAIR
+# Against ideal clocks at SS, so that the tree starts from a placement that meets the period.
+estimate_parasitics -placement
+repair_timing -setup
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement
+
+# REPORTS
+file mkdir $results/place
+estimate_parasitics -placement
+source [file join $root flow reports.tcl]
+report_stage place place
+
+# SAVE
+write_db $results/place/place.odb
+write_def $results/place/place.def
+write_verilog $results/place/place.v

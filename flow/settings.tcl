@@ -1,0 +1,135 @@
+# INPUTS
+set design fmr
+set root [file normalize [file join [file dirname [info script]] ..]]
+set results [file normalize [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS) : "$root/build/fmr"}]]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$results/synth.v"}]
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$root/constraints/fmr_func.sdc"}]
+set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "$root/constraints/fmr_shift.sdc"}]
+set threads 4
+
+# Hook scripts of the scan insertion: an empty name skips the step, a missing file stops the run.
+set scan_swap_script [expr {[info exists ::env(SCAN_SWAP)] ? $::env(SCAN_SWAP) : "$root/flow/scan_swap.tcl"}]
+set scan_stitch_script [expr {[info exists ::env(SCAN_STITCH)] ? $::env(SCAN_STITCH) : "$root/flow/scan_stitch.tcl"}]
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef]
+set macro_masters {fakeram_32x46 fakeram7_256x32 fakeregfile_128x64}
+set macro_lefs [lmap master $macro_masters { string cat $platform_dir/lef/$master.lef }]
+set macro_libs [lmap master $macro_masters { string cat $platform_dir/lib/NLDM/$master.lib }]
+
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set filler_masters {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Liberty per corner: SS 0.63 V 100 C for setup, FF 0.77 V 0 C for hold.
+set liberty_parts {AO_VT_CORNER_nldm_211120.lib.gz INVBUF_VT_CORNER_nldm_220122.lib.gz OA_VT_CORNER_nldm_211120.lib.gz SEQ_VT_CORNER_nldm_220123.lib SIMPLE_VT_CORNER_nldm_211120.lib.gz}
+set liberty {}
+foreach corner {SS FF} {
+    foreach vt {RVT LVT} {
+        foreach part $liberty_parts {
+            dict lappend liberty $corner $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list VT $vt CORNER $corner] $part]
+        }
+    }
+}
+
+# FLOORPLAN
+# Outline from the scan netlist: every DFFHQN flop becomes the SDFH flop of its drive strength.
+set utilization 0.52
+set aspect_ratio 1.4
+set scan_flop_pattern {^DFFHQN(x[0-9]_ASAP7_75t_.*)$}
+set scan_flop_prefix SDFH
+set row_height 0.27
+
+# Outline in whole steps of four sites and four rows.
+set x_grid 0.216
+set y_grid [expr {4 * $row_height}]
+
+# Macro rows, per lane along its own edge: role, master, architecture x on a 112 um die, orientation. The descriptor
+# words are read together by one block of logic, so they face one shared channel where that logic sits; the node-group
+# SRAM faces west, towards the placement logic that forms its address. The regfiles both face east: their M4
+# obstruction starts 0.1 um in from the pins, and facing west the router ran pin wires into that strip, within
+# spacing of the supply bars (150 violations), which it does not do facing east.
+set macro_reference_width 112.0
+set macro_plan {
+    descriptor_word0 fakeram_32x46      20.0 MY
+    descriptor_word1 fakeram_32x46      31.0 R0
+    node_group       fakeram7_256x32    64.0 R0
+    context0         fakeregfile_128x64 77.0 MY
+    context1         fakeregfile_128x64 90.0 MY
+}
+# Channels between macro backs are 5 um; one that a pin edge faces also holds rows for the SRAM clock gate and the hold
+# buffers of the pins, beyond the two halos and the 6 um that a row needs to reach a VDD and a VSS strap on M5.
+set macro_channel 5.0
+set macro_pin_channel 12.0
+set macro_halo 2.0
+
+# The pins are M4 stubs 24 nm wide at one edge, beside the ends of the M4 supply bars, and are reached along M4 from
+# outside. A via dropped onto a regfile pin from an M5 track left M4 metal within spacing of the bar ends (about 900
+# router violations at one regfile), and one from an M3 track about 30, so the pins are kept clear of both.
+set macro_pin_clear_layers {M3 M5}
+
+# M4 tracks: a macro's pins land on them only at a whole number of pitches from the die edge.
+set macro_y_grid 0.048
+
+# Keep-out of the voltage and process monitor: centre in shares of the die, side, halo.
+set keepout_center {0.4 0.6}
+set keepout_side 25.0
+set keepout_halo 2.0
+set keepout_layers {M1 M2 M3 M4}
+
+# Pins: west edge from south to north, east edge from south to north, as shares of the height.
+set pin_layers {M4 M6}
+set west_pins {
+    {req0_* cpl0_*} 0.02 0.44
+    {clk rst_n test_clk test_rst_n test_mode scan_en scan_in* scan_out* test_phase*} 0.44 0.56
+    {req1_* cpl1_*} 0.56 0.98
+}
+set east_pins {
+    {egr0_* ack0_*} 0.02 0.26
+    {egr1_* ack1_*} 0.26 0.50
+    {egr2_* ack2_*} 0.50 0.74
+    {egr3_* ack3_*} 0.74 0.98
+}
+
+# Taps every 25 um in a row, staggered, so that no cell is over 25 um from a tap in either well.
+set tap_distance 25
+set row_min_width 6.0
+
+# POWER GRID
+# Widths, pitches and offsets in um; pitch is per rail pair, so VDD and VSS alternate at half of it.
+set grid_rails {M1 M2}
+set rail_width 0.018
+# M5 comes every 2.7 um a pair, so that no piece of rail beside a macro halo or the keep-out runs far from a strap.
+set grid_straps {
+    M5 0.120 2.70 0.300
+    M6 0.288 5.40 0.513
+    M7 0.544 10.80 1.000
+    M8 1.800 6.00 1.000
+    M9 1.800 6.00 1.000
+}
+set grid_cut_pitch {M6 0.078 M8 0.114}
+
+# Extraction rules' values for M8 and M9, which the platform leaves at zero.
+set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# PLACEMENT
+set place_density 0.62
+set routing_adjustment 0.25
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_wire_layer M5
+
+# An SRAM clock pin takes 25 fF, which the wrappers' ICGx1 drives with a 300 ps edge at SS.
+set sram_clock_gate ICGx4_ASAP7_75t_R
+set hold_buffer_limit 0.08
+set hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}

@@ -1,0 +1,39 @@
+# LIBERTY
+foreach corner [dict keys $liberty] {
+    foreach lib [dict get $liberty $corner] {
+        read_liberty $lib
+    }
+}
+foreach lib $macro_libs {
+    read_liberty $lib
+}
+
+# MODES AND SCENES
+# Setup is judged and repaired at SS in the functional mode alone; hold at FF in the functional mode and, once
+# load_shift_mode has added it, the shift mode. Behind the tree the constraints count the port budgets from the mean
+# clock arrival, which they find once clock_tree_built is set.
+proc read_mode {mode file} {
+    read_sdc -mode $mode $file
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    set_mode func
+}
+
+proc load_shift_mode {} {
+    global sdc_shift liberty macro_libs
+    read_mode shift $sdc_shift
+    define_scene ff_shift -mode shift -liberty [concat [dict get $liberty FF] $macro_libs]
+    set_mode func
+}
+
+read_mode func $sdc_func
+define_scene ss_func -mode func -liberty [concat [dict get $liberty SS] $macro_libs]
+define_scene ff_func -mode func -liberty [concat [dict get $liberty FF] $macro_libs]
+set_mode func
+
+# WIRES
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
