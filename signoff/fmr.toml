@@ -1,4 +1,4 @@
-include = "signoff/fmr.limits.toml"
+include = ["signoff/fmr.limits.toml", "signoff/fmr.sources.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,0 +1,102 @@
+DESIGN := fmr
+BUILD := build/$(DESIGN)
+SIGNOFF_DIR := /opt/signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+
+include tools/tools.mk
+
+# SOURCES
+RTL_PACKAGES := $(sort $(wildcard rtl/*_pkg.sv))
+RTL_FILES := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_SHIFT := constraints/$(DESIGN)_shift.sdc
+SDC_CAPTURE := constraints/$(DESIGN)_capture.sdc
+SDC_SHARED := constraints/$(DESIGN)_common.sdc
+
+# STAGE STAMPS
+# A stamp holds the hashes of a stage's inputs and its settings, and is rewritten only when they
+# change, so a stage is redone after a change of content and not after a mere touch of a file.
+# $(call stamp,FILES,SETTINGS) in the recipe of a stamp target that depends on FORCE.
+stamp = mkdir -p $(@D) && { sha256sum $(1) && printf '%s\n' $(2); } > $@.new && \
+	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PHONY: ci-function ci-layout ci-targets ci-early all synth equiv equiv-place equiv-broken early signoff model ci clean FORCE
+all: synth
+
+-include flow/flow.mk
+-include flow/scan.mk
+
+# SYNTHESIS
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.stamp: FORCE
+	@$(call stamp,$(RTL_FILES) $(SDC_FUNC) $(SDC_SHARED) $(SYNTH_SCRIPTS),'$(TOOL_VERSIONS)' '$(SYNTH_LIBS)' '$(SYNTH_DONT_USE)')
+
+$(BUILD)/synth.v: $(BUILD)/synth.stamp
+	$(call run_synth,$(DESIGN),$(RTL_FILES),$(SDC_FUNC),$(BUILD))
+	@tail -n +2 $(BUILD)/synth_results.txt
+
+# EQUIVALENCE
+# Both clocks are listed, both resets start the run, scan is held off, and the scan outputs,
+# which the flow rewires, are left out of the comparison.
+EQUIV_CLOCKS := clk test_clk
+EQUIV_RESETS := rst_n test_rst_n
+EQUIV_CONSTANTS := scan_en
+EQUIV_REMOVED := scan_out
+EQUIV_NETLIST ?= $(BUILD)/synth.v
+PLACE_NETLIST ?= $(BUILD)/place/place.v
+PLACE_DEF ?= $(BUILD)/place/place.def
+
+SYNTH_RTL_COPY = $(addprefix $(BUILD)/rtl/,$(notdir $(RTL_FILES)))
+
+equiv: $(BUILD)/synth.v
+	$(call run_equiv,$(DESIGN),$(SYNTH_RTL_COPY),$(EQUIV_NETLIST),$(BUILD)/stages,$(BUILD)/equiv/$(basename $(notdir $(EQUIV_NETLIST))))
+
+equiv-place: $(PLACE_NETLIST) $(BUILD)/synth.v
+	$(call run_equiv,$(DESIGN),$(SYNTH_RTL_COPY),$(PLACE_NETLIST),$(BUILD)/stages,$(BUILD)/equiv/place)
+
+# The check must find the fault of tests/cases/equiv_broken_cell.sed: exit 1, not merely no answer.
+equiv-broken: $(BUILD)/synth.v
+	mkdir -p $(BUILD)/equiv
+	sed -f tests/cases/equiv_broken_cell.sed $(BUILD)/synth.v > $(BUILD)/equiv/broken.v
+	status=0; $(call run_equiv,$(DESIGN),$(SYNTH_RTL_COPY),$(BUILD)/equiv/broken.v,$(BUILD)/stages,$(BUILD)/equiv/broken) || status=$$?; \
+	test $$status -eq 1
+
+# SIGN-OFF
+# The early run judges the constraints on the placed database once it exists, else on the netlist.
+EARLY_INPUT = $(if $(wildcard $(PLACE_DEF)),$(PLACE_DEF),$(BUILD)/synth.v)
+
+early: $(BUILD)/synth.v
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j $(THREADS)
+
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) floorplan-check floorplan-check-broken hold-share hold-share-broken scan-check
+
+# MODELS
+model:
+	sh murphi/run.sh
+
+# CONTINUOUS INTEGRATION
+# The function checks need only the sources and run beside the flow. The flow runs through
+# placement; the placed netlist must equal the RTL, and the placed design must hold the floorplan
+# and scan targets and the constraints their limits.
+CI_THREADS ?= 6
+
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_THREADS) --out build/signoff-ci
+
+ci-layout: place
+	$(MAKE) -j 3 equiv-place ci-targets ci-early
+
+ci-targets:
+	$(MAKE) floorplan-check floorplan-check-broken scan-report scan-report-broken
+
+ci-early:
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out build/signoff-early -j $(CI_THREADS)
+
+clean:
+	rm -rf $(BUILD) build/signoff-early build/signoff/$(DESIGN)
