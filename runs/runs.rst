@@ -1,0 +1,93 @@
+Runs
+====
+
+Every run of the full-size ``fmr`` that decided something, in order. The early runs were made from the working tree while the RTL and the flow were still being written, so they name its time rather than a commit. Setup WNS is the flow's own timer in ``func`` at
+the SS corner with 5% derates and 30 ps uncertainty, hold WNS at the FF corner, unless a row names sign-off. Area is
+standard-cell area without macros. "DRC" is the router's count of violations left after detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells / area (um2)
+   * - synth-1
+     - working tree 05:15, RTL in progress
+     - synthesis
+     - -53.7 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 125,606 / 18,184
+   * - synth-2
+     - working tree 05:20
+     - synthesis
+     - -55.8 (estimate)
+     - -1,256
+     - 
+     - 
+     - 
+     - 94,795 / 14,183
+   * - place-1
+     - working tree 05:22
+     - placement
+     - +17.0
+     - 0
+     - -11.2 (func, before the tree)
+     - 
+     - 
+     - 53.8% of the core
+   * - cts-1
+     - working tree 05:58
+     - clock tree
+     - -65.9
+     - -733
+     - +10.1 (func and shift)
+     - 
+     - 
+     - 887 hold buffers, 0.65% of cell area
+   * - route-1
+     - working tree 06:08
+     - detailed route
+     - 
+     - 
+     - 
+     - 0
+     - 909
+     - 
+   * - route-2
+     - working tree 07:01
+     - detailed route
+     - +3.9 (global route)
+     - 0
+     - -7.2 (shift, global route)
+     - 0
+     - 1,814
+     - 
+   * - final-1
+     - working tree 07:43, RTL of dc24a91
+     - GDS
+     - +21.0
+     - 0
+     - +9.7 (func), -33.4 (shift, 3 ends)
+     - 0
+     - 0
+     - 106,024 cells at synthesis / 15,626
+   * - signoff-1
+     - d3c2f01, layout of final-1
+     - whole sign-off, all modes
+     - see signoff-1.rst
+     - 
+     - -40.8 (capture, SS), rst_n into the synchronizer
+     - 
+     - 
+     - 
+
+Records of the runs that decided something: ``signoff-1.rst``.
