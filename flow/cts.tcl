@@ -68,7 +68,6 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement
 
-
 # REPORTS
 file mkdir $results/cts
 estimate_parasitics -placement

@@ -62,6 +62,7 @@ set macro_plan {
     context0         fakeregfile_128x64 77.0 MY
     context1         fakeregfile_128x64 90.0 MY
 }
+
 # Channels between macro backs are 5 um; one that a pin edge faces also holds rows for the SRAM clock gate and the hold
 # buffers of the pins, beyond the two halos and the 6 um that a row needs to reach a VDD and a VSS strap on M5.
 set macro_channel 5.0
@@ -73,7 +74,7 @@ set macro_halo 2.0
 # router violations at one regfile), and one from an M3 track about 30, so the pins are kept clear of both.
 set macro_pin_clear_layers {M3 M5}
 
-# M4 tracks: a macro's pins land on them only at a whole number of pitches from the die edge.
+# Lane 1's macros sit below the north edge by less than one M4 pitch, so that their pins stay on the M4 tracks.
 set macro_y_grid 0.048
 
 # Keep-out of the voltage and process monitor: centre in shares of the die, side, halo.
