@@ -72,3 +72,9 @@ reason = "the tester holds the functional inputs still while the chains shift, a
 mode = "func"
 workload = "test=write_workload"
 macro_mw = { fakeram7_256x32 = 1.2 }
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_chain*_lockup*"]
+reason = "lockup latches at the chain crossings from a later scan group to an earlier one; transparent on the upstream group's clock, used only in shift"
