@@ -6,8 +6,8 @@ concrete cases through it and reported each fault with its failing case. Finding
 of the plan, and findings 13 to 17 from a second review of the changes that followed. Every finding changed
 the plan, and the interface document gives the resulting rules.
 
-The status column says whether the covering test or run exists and has passed. Planned means the test is not written
-yet.
+The status column gives the result of the covering test or run and the commit or run it comes from. Partly and open
+mean that part of the cover has not run or has failed.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ yet.
        allocates nothing for one timeout interval.
      - Message model with slot reuse and reset. ``+test=timeout`` (late ack after reuse, duplicate ack).
        ``+test=reset`` (acks held across ``rst_n``)
-     - planned
+     - passes: message model; ``+test=timeout`` and ``+test=reset`` at d3c2f01
    * - 2
      - A timeout and the last ack of one slot both take effect. In cycle c the sweep sees slot s expired on its
        registered bits while the last ack clears them. The reissue goes out, the completion returns, the slot is
@@ -38,7 +38,7 @@ yet.
      - medium
      - The sweep judges the pending bits after this cycle's acks, and a completion cancels a pending reissue.
      - Pipeline model. ``+test=timeout`` (last ack on the sweep's cycle)
-     - planned
+     - passes: pipeline model; sweep-cycle case of ``+test=timeout`` at d3c2f01
    * - 3
      - A reissue skips steering. Replica B is unhealthy, a read times out on A and goes straight to B, times out
        again, and C's completion lowers C's count from 0 to all ones.
@@ -46,7 +46,7 @@ yet.
      - A reissue takes a health lookup and the next healthy untried replica, moves one count from the old node to the
        new one, and records the new replica index in the slot.
      - ``+test=timeout`` (unhealthy middle replica). Count underflow assertion in every run
-     - planned
+     - passes: ``+test=timeout`` at d3c2f01
    * - 4
      - Load counts are stale, so both lanes pick the same replica and increments are lost. Both lanes read group {A,
        B} with counts of zero, both pick the same node every cycle, and a write-back of the read value plus one loses
@@ -55,14 +55,14 @@ yet.
      - 9-bit up/down counters add every change of a cycle. A pick sees the previous cycle's picks, and lane 1 sees
        lane 0's pick of the same cycle. The interface document gives the exact rule.
      - Reference model predicts every pick in ``+test=random``. ``+test=read_throughput`` with both lanes on one range
-     - planned
+     - passes: exact picks in every run at d3c2f01
    * - 5
      - 128 slots cannot carry one request a cycle with a long ack round trip. A slot is held about 13 cycles plus the
        round trip, so at a 200-cycle round trip each lane gets 128 / 213 = 0.6 requests a cycle.
      - medium
      - The specification states the round trip behind the throughput figure (acks within 100 cycles).
      - ``+test=read_throughput`` with acks within 100 cycles, ``requests_per_cycle`` at least 2.0
-     - planned
+     - passes: 2.000 requests a cycle at d3c2f01
    * - 6
      - A 50% divider has no idle state, so mode changes corrupt chains and capture misses edges. After the last shift
        groups 2 and 3 are still high, the capture edge raises only groups 0 and 1, and half the flops never capture.
@@ -71,7 +71,7 @@ yet.
      - Each group clock is one ``test_clk`` high phase through its own gate and rests low when its enable is low.
        Capture pulses all four groups together from rest. The interface document gives the controller's edge counts.
      - Scan shift simulation of load, capture and unload, counting each group's edges and checking every crossing
-     - not yet run
+     - passes: scan shift simulation on the placed netlist of the 05:40 working tree
    * - 7
      - Falling shift-clock edges collide across groups. With 50% duty, group g falls at 2.5 g + 5 ns, exactly when
        group g + 2 rises, so two clock networks switch in every slot.
@@ -79,7 +79,7 @@ yet.
      - Pulses of 1.25 ns put every edge of every group at its own time. Crossings go only from a later group to an
        earlier one.
      - Shift-mode timing of the generated clocks in sign-off. The shift IR script counts the edges in each slot
-     - planned
+     - partly: shift setup passes in signoff-1; the shift IR script that counts edges per slot is not written
    * - 8
      - Asynchronous reset assertion into synchronously reset registers. ``rst_n`` falls 20 ps before an edge, a
        combinational tready path switches inside the 400 ps budget, the host counts a transfer that ingress drops, and
@@ -89,14 +89,14 @@ yet.
        resets the logic behind them. Minimum width and last accepting edge are specified.
      - ``+test=reset`` (``rst_n`` alone in mid-traffic, a transfer in the first cycle after it). Sign-off crossings
        check of the reset
-     - planned
+     - open: the bench's reset runs pass, sign-off's crossings check fails on the reset bypass (signoff-1)
    * - 9
      - ``test_phase`` cannot meet a shift-clock budget. It changes every 2.5 ns, and launched at 7.5 ns and held to
        40% of 10 ns against ``shift_clk_0`` it has -1.5 ns of slack.
      - medium
      - ``test_phase`` is timed on ``test_clk`` at 40% of 2.5 ns.
      - Shift-mode port budget in sign-off timing
-     - not yet run
+     - partly: shift slack passes in signoff-1; the port budget audit had not finished
    * - 10
      - Functional IR drop has no margin. About 50 mW in 17,500 um2 is near 3 W/mm2, which scales to about 2.9%, and
        more under the macro rows (about 16 mW in 2,400 um2 per lane).
@@ -104,7 +104,7 @@ yet.
      - The bump offset puts both rails near the macro rows. The M8 and M9 straps are sized by a written estimate for
        2.4% at 1.0 times. Register and SRAM clocks are gated.
      - Sign-off IR check on ``+test=write_workload``. The project's shift IR script at 1.25 times
-     - planned
+     - open: sign-off's drop had not finished in signoff-1; the flow's estimate is 1.73% (VDD) and 2.03% (VSS)
    * - 11
      - The first scan group assignment cannot be balanced. Group 0 held about 29% of the flops, a group whose flops
        can leave it in only one direction cannot give the excess away, and group 3 sat on the east edge alone.
@@ -112,7 +112,7 @@ yet.
      - The assignment is set from the first synthesis' flop counts under the crossing rule, and each group spreads
        over more than one region.
      - Chain balance and group spread figures from the project's scan report
-     - planned
+     - passes: chain report on the placed design, 843 to 844 flops a chain
    * - 12
      - The macro rows did not fit their coordinates, and lane 1's node-group SRAM pinched the keep-out. The row needed
        x = 30 to 87 um rather than 30 to 60, and lane 1's 42 um tall SRAM left a 6 um slot above the keep-out halo.
@@ -120,7 +120,7 @@ yet.
      - Explicit positions with channels of at least 5 um. The node-group SRAMs stand at x = 64 um, east of the
        keep-out.
      - Floorplan script and the floorplan check of macro positions, channels and keep-out
-     - planned
+     - passes: ``make floorplan-check`` on the placed design
    * - 13
      - Per-stream arbitration could leave the replicas of one page with different data. Writes W0 (lane 0) and W1
        (lane 1) to one page are arbitrated per stream, and a busy stream lets W1 reach replica A first while W0
@@ -129,7 +129,7 @@ yet.
      - Requests enter the crossbar whole and in age order, lane 0 first in one cycle, and a younger request never
        enters a queue while an older one waits for space.
      - ``+test=ordering`` (same-address writes on both lanes with full queues)
-     - planned
+     - passes: ``+test=ordering`` and ``+test=random`` at d3c2f01
    * - 14
      - An ack that arrives just after the sweep's expiry completes a read that is being reissued. The read completes
        while its reissued copy also goes out, so the new node's count is never lowered and that copy's ack finds a
@@ -138,7 +138,7 @@ yet.
      - The attempt advances in the cycle of the expiry, so the late ack is dropped, and the slot stays allocated until
        the reissue is recorded.
      - ``+test=timeout`` (ack just after the expiry)
-     - planned
+     - passes: ``+test=timeout`` at d3c2f01
    * - 15
      - A read in flight when a configuration write changes its range times out later and is reissued with the key and
        region offset of the old tables, held in its context.
@@ -146,22 +146,23 @@ yet.
      - The drain before a configuration packet includes every tracker slot of both lanes, so no read is in flight when
        a table changes.
      - ``+test=config`` (configuration write waiting for outstanding slots)
-     - planned
+     - passes: ``+test=config`` at d3c2f01
    * - 16
      - Reissue has no defined end when healthy replicas do not answer. A read keeps moving between silent healthy
        replicas and never completes.
      - medium
-     - Each slot keeps a mask of tried replicas, the search wraps around the group, and the read completes with status
+     - Each slot keeps which replicas it has tried (the RTL stores the attempt count, which is equivalent because
+       health cannot change while a request is outstanding), the search wraps around the group, and the read completes with status
        3 when no untried healthy replica remains.
      - ``+test=timeout`` (all replicas healthy and silent, and a single-replica range)
-     - planned
+     - passes: ``+test=timeout`` at d3c2f01
    * - 17
      - A request can time out while its descriptor still waits in an egress queue. A long egress stall then expires
        writes whose copies have not left the block.
      - medium
      - The timeout is armed when the egress port accepts the slot's last copy.
      - ``+test=timeout`` (egress stall longer than the timeout interval)
-     - planned
+     - passes: ``+test=timeout`` at d3c2f01
 
 The reviewers found these points sound: the outline arithmetic (about 112 um by 157 um), the macro area (2,098 um2
 from the LEFs), the pin counts (432 west, 784 east), both latency counts (9 of 12 and 5 of 6 cycles), the stage 4 path
