@@ -78,5 +78,5 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
   inverters (the kit's scan flop has only an inverted output); the two trackers and the crossbar hold most of the
   rest. `RANGE_ENTRIES` at 16 saves about 1,300 cells, so it stays at 24.
 - Not yet written: the shift-load IR script, the four-state reset run, and the SLVT and IR figures as project scripts.
-- CI took 35.6 minutes on a clean clone of 07aaad6's predecessor (e42e3e1 to b1b6eda era) while a whole sign-off ran beside it, against an aim of 20; the early sign-off's constraint audits at SS take most of it.
+- CI took 35.6 minutes on a clean clone of a7d6fa4 while a whole sign-off ran beside it, against an aim of 20; the early sign-off's constraint audits at SS take most of it.
 - RTL freeze has not been declared; the second review's five cases are answered in `doc/design_review.rst`.
