@@ -1364,7 +1364,18 @@ module fmr_tb;
   bit in_reset_window;
   bit checking_started;
 
+  // Flops start at random values in gate-level runs, so nothing the design
+  // drives is looked at before the power-on reset has acted.
+  bit reset_acted;
+
   always @(posedge clk) begin
+    now = now + 1;
+    if (reset_acted) begin
+      monitor_edge();
+    end
+  end
+
+  task automatic monitor_edge();
     bit request_fire [2];
     bit completion_fire [2];
     bit egress_fire [4];
@@ -1375,7 +1386,6 @@ module fmr_tb;
     logic [63:0] ack_value [4];
     request_item_t item;
     string text;
-    now = now + 1;
     for (int lane = 0; lane < 2; lane++) begin
       request_fire[lane] = req_valid[lane] && req_ready[lane] === 1'b1;
       completion_fire[lane] = cpl_valid[lane] === 1'b1 && cpl_ready[lane];
@@ -1495,7 +1505,7 @@ module fmr_tb;
       end
     end
     evaluate_picks();
-  end
+  endtask
 
   // DRIVERS
   // Inputs change at the falling edge so that every simulator samples them alike.
@@ -2052,6 +2062,7 @@ module fmr_tb;
     repeat (2) @(posedge clk);
     #0.01;
     in_reset_window = 1;
+    reset_acted = 1;
     repeat (8) @(posedge clk);
     #(period_ns * 0.3);
     test_rst_n = 1;
@@ -2784,7 +2795,9 @@ module fmr_tb;
   end
 
   // WATCHDOG
+  // The main process sets the cycle count at time 0, before the first edge.
   initial begin
+    @(posedge clk);
     wait (now > WATCHDOG_CYCLES);
     fail("watchdog: run exceeded its cycle budget");
     $display("FIGURE cycles %0d", now);
@@ -2880,6 +2893,7 @@ module fmr_tb;
     set_acks(10, 40, 0, 0, 0, 0);
     in_reset_window = 0;
     checking_started = 0;
+    reset_acted = 0;
     reset_release_edge = 0;
     quiet_end_edge = 0;
     stale_ack_hook = 0;
