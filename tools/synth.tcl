@@ -27,9 +27,10 @@ read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 set_clock_latency 0 [all_clocks]
 
 # CLOCK CELLS
-# The clock gates and clock multiplexers that the RTL places stay as written, also a gate
-# whose enable turns out constant, because the constraints and the clock tree name their pins.
-set_dont_touch [get_cells -hierarchical {*.u_icg *.u_group_mux*}]
+# The clock gates, clock multiplexers and the reset bypass that the RTL places stay as written,
+# also a gate whose enable turns out constant, because the constraints and the clock tree name
+# their pins, and the reset must reach nothing but its synchronizer in functional mode.
+set_dont_touch [get_cells -hierarchical {*.u_icg *.u_group_mux* *.u_reset_mux*}]
 
 # BUILD
 synthesize -stages $out/stages

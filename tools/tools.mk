@@ -58,8 +58,14 @@ EQUIV_BUDGET_S ?= 3600
 
 # LAYOUT
 # $(call run_layout,SCRIPT,LOG)
-run_layout = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
+ROUTED_REPAIR := tools/hooks/routed_repair.tcl
+run_layout = env ROUTED_REPAIR=$(abspath $(ROUTED_REPAIR)) $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
 # SIMULATION
 # $(call run_sim,FILELIST,TOP,SEED)
 run_sim = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+
+# $(call run_sim_cells,FILELIST,TOP,SEED)
+# For sources that hold the kit's cells: their models run without timing blocks, and the
+# simulator keeps to the thread count.
+run_sim_cells = $(SIMULATOR) sim --threads $(THREADS) --build-threads $(THREADS) -nospecify -f $(1) --top $(2) --seed $(3)
