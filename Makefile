@@ -25,6 +25,8 @@ all: synth
 
 -include flow/flow.mk
 -include flow/scan.mk
+-include flow/checks.mk
+-include flow/reset_x.mk
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
