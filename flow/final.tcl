@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $threads
-read_db $results/route/route.odb
+read_db $results/eco/eco.odb
 file mkdir $results/final
 
 # FILL

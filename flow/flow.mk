@@ -10,7 +10,8 @@ FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SE
 PLACE_INPUTS := $(BUILD)/floorplan/floorplan.odb flow/place.tcl $(SCAN_SCRIPTS) $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
 CTS_INPUTS := $(BUILD)/place/place.odb flow/cts.tcl scripts/hold_share.tcl $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
 ROUTE_INPUTS := $(BUILD)/cts/cts.odb flow/route.tcl $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
-FINAL_INPUTS := $(BUILD)/route/route.odb flow/final.tcl $(LAYOUT_SETTINGS)
+ECO_INPUTS := $(BUILD)/route/route.odb flow/eco.tcl $(ROUTED_REPAIR) $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+FINAL_INPUTS := $(BUILD)/eco/eco.odb flow/final.tcl $(LAYOUT_SETTINGS)
 FINAL_REPORT_INPUTS := $(BUILD)/final/final.odb flow/final_report.tcl scripts/hold_share.tcl scripts/power_sources.py \
 	$(LAYOUT_SDC) $(LAYOUT_SETTINGS)
 
@@ -21,12 +22,13 @@ layout_stage = mkdir -p $(BUILD)/$(1) && \
 	{ grep -E 'ERROR|Error' $(BUILD)/$(1)/$(1).log | tail -20; exit 1; }; \
 	cat $(BUILD)/$(1)/time.txt
 
-.PHONY: floorplan place cts route final pictures gds floorplan-check floorplan-check-broken hold-share hold-share-broken
+.PHONY: floorplan place cts route eco final pictures gds floorplan-check floorplan-check-broken hold-share hold-share-broken
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/place.odb $(BUILD)/pictures/place.png
 cts: $(BUILD)/cts/cts.odb
 route: $(BUILD)/route/route.odb
+eco: $(BUILD)/eco/eco.odb
 final: $(BUILD)/final/final.odb $(BUILD)/final/final.gds $(BUILD)/pictures/final.png $(BUILD)/final_report/final.rpt
 pictures: $(BUILD)/pictures/floorplan.png $(BUILD)/pictures/place.png $(BUILD)/pictures/final.png
 gds: $(BUILD)/final/final.gds
@@ -57,7 +59,13 @@ $(BUILD)/route/route.stamp: FORCE $(BUILD)/cts/cts.odb
 $(BUILD)/route/route.odb: $(BUILD)/route/route.stamp
 	$(call layout_stage,route)
 
-$(BUILD)/final/final.stamp: FORCE $(BUILD)/route/route.odb
+$(BUILD)/eco/eco.stamp: FORCE $(BUILD)/route/route.odb
+	@$(call stamp,$(ECO_INPUTS),'$(TOOL_VERSIONS)')
+
+$(BUILD)/eco/eco.odb: $(BUILD)/eco/eco.stamp
+	$(call layout_stage,eco)
+
+$(BUILD)/final/final.stamp: FORCE $(BUILD)/eco/eco.odb
 	@$(call stamp,$(FINAL_INPUTS),'$(TOOL_VERSIONS)')
 
 $(BUILD)/final/final.odb: $(BUILD)/final/final.stamp

@@ -16,6 +16,11 @@ if {$scan_stitch_script ne ""} {
     source $scan_stitch_script
 }
 
+# PORT BUFFERS
+# Every input meets one buffer, so that the outside driver sees a known load and the port's wire to the logic is
+# timed. Synthesis already gives every output a driving cell of its own.
+buffer_ports -inputs
+
 # TIMING-DRIVEN GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement

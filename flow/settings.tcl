@@ -11,6 +11,9 @@ set threads 4
 set scan_swap_script [expr {[info exists ::env(SCAN_SWAP)] ? $::env(SCAN_SWAP) : "$root/flow/scan_swap.tcl"}]
 set scan_stitch_script [expr {[info exists ::env(SCAN_STITCH)] ? $::env(SCAN_STITCH) : "$root/flow/scan_stitch.tcl"}]
 
+# The post-route repair is the layout tool's own command, kept with the tool's files.
+set routed_repair_script [expr {[info exists ::env(ROUTED_REPAIR)] ? $::env(ROUTED_REPAIR) : ""}]
+
 # PLATFORM
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -133,4 +136,5 @@ set clock_wire_layer M5
 set sram_clock_gate ICGx4_ASAP7_75t_R
 set hold_buffer_limit 0.08
 set hold_margin 10
+set eco_hold_margin 10
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
