@@ -71,7 +71,7 @@ EARLY_INPUT = $(if $(wildcard $(PLACE_DEF)),$(PLACE_DEF),$(BUILD)/synth.v)
 early: $(BUILD)/synth.v
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j $(THREADS)
 
-signoff: final
+signoff: final power-sources
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(MAKE) floorplan-check floorplan-check-broken hold-share hold-share-broken scan-check
 

@@ -22,7 +22,7 @@ layout_stage = mkdir -p $(BUILD)/$(1) && \
 	{ grep -E 'ERROR|Error' $(BUILD)/$(1)/$(1).log | tail -20; exit 1; }; \
 	cat $(BUILD)/$(1)/time.txt
 
-.PHONY: floorplan place cts route eco final pictures gds floorplan-check floorplan-check-broken hold-share hold-share-broken
+.PHONY: power-sources floorplan place cts route eco final pictures gds floorplan-check floorplan-check-broken hold-share hold-share-broken
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/place.odb $(BUILD)/pictures/place.png
@@ -85,6 +85,12 @@ $(BUILD)/final_report/final.rpt: $(BUILD)/final_report/final_report.stamp
 	python3 scripts/power_sources.py $(BUILD)/final/final.def --toml $(BUILD)/final/power_sources.toml \
 		--vsrc $(BUILD)/final/bumps --volts $(IR_SUPPLY_VOLTS)
 	$(call layout_stage,final_report)
+
+# BUMP FEED POINTS
+# Sign-off feeds the grid at the points under the bumps, which follow the routed straps, so they are written again
+# into the sign-off configuration from the final DEF.
+power-sources: $(BUILD)/final/final.odb
+	python3 scripts/power_sources.py $(BUILD)/final/final.def --toml signoff/$(DESIGN).sources.toml
 
 # GDS
 # The kit's cells are merged into the routed DEF by their GDS; the fakeregfile has none.
