@@ -167,6 +167,25 @@ that is a core of 9,098 / 0.52 = 17,500 um2. With the height 1.4 times the width
 sqrt(17,500 / 1.4) = 112 um and the height 157 um. The floorplan script computes the outline again from the scan
 netlist's cell area, so these figures move with the design.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 59e12ff. Its last change built the reset bypass from kit cells, because synthesis had
+folded ``rst_n`` into the synchronized reset and the crossing check then saw ``rst_n`` at every unit's reset
+register. Synthesis of the frozen RTL gives 103,662 cells, 14,767 of them registers, and 15,317 um2. With every flop
+taken as its scan twin, 52% utilization gives this outline:
+
+=========  ==============
+width      150.984 um
+height     211.680 um
+ratio      1.402
+area       31,960 um2
+=========  ==============
+
+The die equals the core, since the block has no ring. After placement, repair, the clock tree and hold repair the
+cells fill 55% of it (run final-2). From the freeze on, an RTL change needs a reason from a sign-off report, a review
+finding or a failing test, and the runs table records it. Coverage runs in CI from the freeze on.
+
 Keep-out
 ~~~~~~~~
 

@@ -18,8 +18,19 @@ if {$scan_stitch_script ne ""} {
 
 # PORT BUFFERS
 # Every input meets one buffer, so that the outside driver sees a known load and the port's wire to the logic is
-# timed. Synthesis already gives every output a driving cell of its own.
+# timed. Synthesis drives most outputs from a buffer or an inverter of their own, but drives the ready and valid
+# outputs that the port reset masks straight from a gate; those get a buffer, kept through repair, so that the outside
+# load stays off the gate.
 buffer_ports -inputs
+foreach port [get_ports -filter "direction == output"] {
+    set driver [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == output"]
+    if {$driver eq "" || [regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+        continue
+    }
+    set buffer [insert_buffer -buffer_cell $output_buffer -load_pins $port -buffer_name output_buffer \
+        -net_name output_buffered]
+    set_dont_touch $buffer
+}
 
 # TIMING-DRIVEN GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

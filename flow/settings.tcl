@@ -123,6 +123,7 @@ set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
 set place_density 0.62
+set output_buffer BUFx4_ASAP7_75t_L
 set routing_adjustment 0.25
 set signal_layers M2-M7
 set clock_layers M4-M7

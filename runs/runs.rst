@@ -89,5 +89,23 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - 
+   * - final-1r
+     - 20b03f0, rebuilt from an empty build folder
+     - GDS
+     - +21.0
+     - 0
+     - +9.7 (func), -33.4 (shift, 3 ends)
+     - 0
+     - 0
+     - the same slacks as final-1 to 0.01 ps
+   * - final-2
+     - f8b94a2 (RTL frozen at 59e12ff)
+     - GDS, with the post-route hold repair
+     - +8.2
+     - 0
+     - +13.4 (func), +11.5 (shift); -6.5 in shift before the repair
+     - 0
+     - 0
+     - 103,662 cells at synthesis / 15,542; hold buffers 1.49% of cell area
 
 Records of the runs that decided something: ``signoff-1.rst``.
