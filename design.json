@@ -76,7 +76,8 @@
       "+test=errors",
       "+test=ordering",
       "+test=reset",
-      "+test=test_reset"
+      "+test=test_reset",
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -355,6 +355,7 @@ module fmr_tb;
   int dropped_acks;
   int stale_acks_sent;
   int quarantine_reuses;
+  int reissues_total;
   longint quarantine_margin;
   longint last_timeout_completion;
   int matched_acks;
@@ -378,6 +379,7 @@ module fmr_tb;
   int ack_duplicate_percent;
   int ack_junk_percent;
   bit ack_random_stream;
+  int ack_drop_percent;                     // first-attempt acks of reads never sent
   bit ack_hold;
   bit stale_ack_hook;
   ack_item_t held_acks [$];
@@ -451,6 +453,9 @@ module fmr_tb;
       delay = phase_ack_delay;
     end
     else begin
+      if (ack_drop_percent > 0 && requests[id].opcode == OPCODE_READ && attempt == 0 && chance(ack_drop_percent)) begin
+        return;
+      end
       delay = random_range(ack_delay_min, ack_delay_max);
       if (chance(ack_error_percent)) begin
         status = random_range(1, 15);
@@ -1038,6 +1043,7 @@ module fmr_tb;
       requests[id].first_reissue_valid = valid_edge;
     end
     requests[id].reissues++;
+    reissues_total++;
   endtask
 
   // ACKS
@@ -2629,6 +2635,265 @@ module fmr_tb;
     check_counts_idle();
   endtask
 
+  // Arming, reissue and quarantine in every slot of both trackers, at the shortest epoch
+  task automatic test_slots();
+    run_case("tests/cases/spread.hex");
+    set_ports(100, 100, 0);
+    set_acks(10, 40, 0, 0, 0, 0);
+    config_op(OPCODE_CONFIG_WRITE, 5, 0, 64'(MINIMUM_EPOCH), -1);
+    refresh_traffic_ranges();
+    arming_at_every_slot();
+    reissue_under_load();
+    quarantine_every_slot();
+    full_tracker_after_quarantine();
+    wait_idle(4000);
+    check_counts_idle();
+  endtask
+
+  task automatic ack_read(int id, longint due, int stream);
+    schedule_ack(stream, due, ack_data(requests[id].lane, requests[id].slot, requests[id].generation,
+                                       requests[id].replica, requests[id].attempt, 0));
+  endtask
+
+  task automatic wait_copy(int id, int limit);
+    int waited;
+    string text;
+    waited = 0;
+    while (requests[id].pick < 0 && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    #0.01;
+    if (requests[id].pick < 0) begin
+      $sformat(text, "read %0d sent no copy within %0d cycles", id, limit);
+      fail(text);
+    end
+  endtask
+
+  // Waits for a round's requests until all are in or acceptance stalls,
+  // as it does once a crossbar full of stalled copies stops the issue.
+  task automatic wait_round_tickets(ref int tickets [2][$], output int accepted_count [2]);
+    int waited;
+    int progress;
+    waited = 0;
+    progress = -1;
+    while (waited < 40) begin
+      @(posedge clk);
+      #0.01;
+      accepted_count[0] = 0;
+      accepted_count[1] = 0;
+      foreach (tickets[lane, index]) begin
+        accepted_count[lane] += int'(ticket_request[tickets[lane][index]] >= 0);
+      end
+      if (accepted_count[0] + accepted_count[1] == tickets[0].size() + tickets[1].size()) begin
+        break;
+      end
+      waited = (accepted_count[0] + accepted_count[1] == progress) ? waited + 1 : 0;
+      progress = accepted_count[0] + accepted_count[1];
+    end
+  endtask
+
+  // Copies held at stalled egress ports for more than an epoch, in every slot
+  // of both lanes. A slot is armed only when its copy is accepted, so an ack
+  // that arrives just inside two epochs of that edge must still match. Each
+  // round fills both trackers with reads and acks those in slots not yet
+  // covered. With every stream stalled, new reads then take exactly the slots
+  // that were freed, whatever order the tracker hands them out in.
+  task automatic arming_at_every_slot();
+    localparam int ROUND_SLOTS = 16;
+    localparam int STALL_MARGIN = 100;
+    bit covered [2][SLOTS];
+    int covered_count [2];
+    int chosen [2];
+    int fillers [$];
+    bit freed [$];
+    int tickets [2][$];
+    int held [$];
+    bit sure [$];
+    int accepted_count [2];
+    int ticket;
+    int id;
+    int lane;
+    string text;
+    for (lane = 0; lane < 2; lane++) begin
+      covered_count[lane] = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        covered[lane][slot] = 0;
+      end
+    end
+    for (int round = 0; round < 16 && covered_count[0] + covered_count[1] < 2 * SLOTS; round++) begin
+      wait_idle(4000);
+
+      // Full trackers
+      fillers.delete();
+      freed.delete();
+      held.delete();
+      sure.delete();
+      for (lane = 0; lane < 2; lane++) begin
+        tickets[lane].delete();
+        for (int count = 0; count < SLOTS; count++) begin
+          push_request(lane, OPCODE_READ, traffic_address(256, 0), unique_length(lane), allocate_tag(lane), -1, 0, 1,
+                       ticket);
+          tickets[lane].push_back(ticket);
+        end
+      end
+      foreach (tickets[lane, index]) begin
+        wait_ticket(tickets[lane][index], 4000, id);
+        fillers.push_back(id);
+      end
+      foreach (fillers[index]) begin
+        wait_copy(fillers[index], 1000);
+      end
+      fillers.sort(item) with (requests[item].accepted);
+
+      // Chosen slots freed and taken again behind the stall
+      for (int stream = 0; stream < 4; stream++) begin
+        egress_stall_until[stream] = now + 100000;
+      end
+      chosen[0] = 0;
+      chosen[1] = 0;
+      tickets[0].delete();
+      tickets[1].delete();
+      foreach (fillers[index]) begin
+        id = fillers[index];
+        lane = requests[id].lane;
+        freed.push_back(chosen[lane] < ROUND_SLOTS && !covered[lane][requests[id].slot]);
+        if (freed[index]) begin
+          chosen[lane]++;
+          ack_read(id, now + 2, index % 4);
+          push_request(lane, OPCODE_READ, traffic_address(256, 0), unique_length(lane), allocate_tag(lane), -1, 0, 1,
+                       ticket);
+          tickets[lane].push_back(ticket);
+        end
+      end
+      wait_round_tickets(tickets, accepted_count);
+      repeat (4) @(posedge clk);
+      #0.01;
+
+      // The other fillers end, and two more reads per lane follow the held
+      // ones. The ingress buffer holds two requests, so a read has surely
+      // taken its slot once two later reads of its lane are in.
+      foreach (fillers[index]) begin
+        if (!freed[index]) begin
+          ack_read(fillers[index], now + 2, index % 4);
+        end
+      end
+      for (lane = 0; lane < 2; lane++) begin
+        for (int count = 0; count < 2; count++) begin
+          push_request(lane, OPCODE_READ, traffic_address(256, 0), unique_length(lane), allocate_tag(lane), -1, 0, 1,
+                       ticket);
+          tickets[lane].push_back(ticket);
+        end
+      end
+      wait_round_tickets(tickets, accepted_count);
+      for (int stream = 0; stream < 4; stream++) begin
+        egress_stall_until[stream] = now + epoch_cycles() + STALL_MARGIN;
+      end
+      foreach (tickets[lane, index]) begin
+        sure.push_back(index + 2 < accepted_count[lane]);
+        wait_ticket(tickets[lane][index], 1000, id);
+        held.push_back(id);
+      end
+
+      // Acks just inside two epochs of each copy's acceptance
+      foreach (held[index]) begin
+        wait_copy(held[index], epoch_cycles() + STALL_MARGIN + 200);
+      end
+      foreach (held[index]) begin
+        id = held[index];
+        if (requests[id].pick < 0) begin
+          continue;
+        end
+        ack_read(id, requests[id].armed + 2 * epoch_cycles() - 2 * ACK_MARGIN, index % 4);
+        lane = requests[id].lane;
+        if (sure[index] && requests[id].armed - requests[id].accepted >= epoch_cycles() + STALL_MARGIN &&
+            !covered[lane][requests[id].slot]) begin
+          covered[lane][requests[id].slot] = 1;
+          covered_count[lane]++;
+        end
+      end
+      foreach (held[index]) begin
+        wait_done(held[index], 4 * epoch_cycles());
+        if (requests[held[index]].completed_status != STATUS_OK || requests[held[index]].reissues != 0) begin
+          $sformat(text, "held read %0d completed with status %0d after %0d reissues", held[index],
+                   requests[held[index]].completed_status, requests[held[index]].reissues);
+          fail(text);
+        end
+      end
+    end
+    $display("arming: %0d and %0d slots held a copy at a stalled port for over an epoch", covered_count[0],
+             covered_count[1]);
+    if (covered_count[0] < SLOTS || covered_count[1] < SLOTS) begin
+      fail("arming: a slot never held a copy at a stalled port");
+    end
+    wait_idle(4000);
+  endtask
+
+  // Reads that lose their first ack, under traffic with gaps on both lanes, so
+  // that reissued copies go out between rows of new requests in the crossbar.
+  // Every reissued copy must still leave and its read complete.
+  task automatic reissue_under_load();
+    int reissues_before;
+    string text;
+    reissues_before = reissues_total;
+    set_ports(100, 100, 25);
+    set_acks(10, 60, 0, 0, 0, 0);
+    ack_drop_percent = 4;
+    start_traffic(60, 30, 3);
+    repeat (1500) @(posedge clk);
+    stop_traffic();
+    ack_drop_percent = 0;
+    wait_idle(4000);
+    $display("reissue under load: %0d reissued copies", reissues_total - reissues_before);
+    if (reissues_total - reissues_before < 20) begin
+      $sformat(text, "reissue under load: only %0d reissued copies", reissues_total - reissues_before);
+      fail(text);
+    end
+  endtask
+
+  // Every slot of both trackers times out once: full trackers of writes that get no ack.
+  task automatic quarantine_every_slot();
+    bit quarantined [2][SLOTS];
+    int quarantined_count [2];
+    int tickets [$];
+    int ids [$];
+    int ticket;
+    int id;
+    string text;
+    wait_idle(4000);
+    for (int lane = 0; lane < 2; lane++) begin
+      quarantined_count[lane] = 0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        quarantined[lane][slot] = 0;
+      end
+      for (int count = 0; count < SLOTS; count++) begin
+        push_request(lane, OPCODE_WRITE, traffic_address(256, 0), unique_length(lane), allocate_tag(lane), -1, 0, 1,
+                     ticket);
+        tickets.push_back(ticket);
+      end
+    end
+    foreach (tickets[index]) begin
+      wait_ticket(tickets[index], 4000, id);
+      ids.push_back(id);
+    end
+    foreach (ids[index]) begin
+      id = ids[index];
+      wait_done(id, 6 * epoch_cycles());
+      if (requests[id].completed_status != STATUS_TIMEOUT) begin
+        $sformat(text, "unacked write %0d completed with status %0d", id, requests[id].completed_status);
+        fail(text);
+      end
+      else if (!quarantined[requests[id].lane][requests[id].slot]) begin
+        quarantined[requests[id].lane][requests[id].slot] = 1;
+        quarantined_count[requests[id].lane]++;
+      end
+    end
+    if (quarantined_count[0] < SLOTS || quarantined_count[1] < SLOTS) begin
+      $sformat(text, "quarantine: %0d and %0d slots timed out, not all", quarantined_count[0], quarantined_count[1]);
+      fail(text);
+    end
+  endtask
+
   // rst_n alone in mid-traffic
   task automatic test_reset();
     int ticket;
@@ -2911,6 +3176,8 @@ module fmr_tb;
     config_next_edge_requests = 0;
     stale_acks_sent = 0;
     quarantine_reuses = 0;
+    reissues_total = 0;
+    ack_drop_percent = 0;
     quarantine_margin = -1;
     last_timeout_completion = -1;
     age_order_errors = 0;
@@ -2938,6 +3205,7 @@ module fmr_tb;
       "ordering": test_ordering();
       "reset": test_reset();
       "test_reset": test_test_reset();
+      "slots": test_slots();
       default: fail({"unknown test ", test_name});
     endcase
     wait_idle(4000);
