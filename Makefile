@@ -20,7 +20,7 @@ SDC_SHARED := constraints/$(DESIGN)_common.sdc
 stamp = mkdir -p $(@D) && { sha256sum $(1) && printf '%s\n' $(2); } > $@.new && \
 	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-.PHONY: ci-function ci-layout ci-targets ci-early all synth equiv equiv-place equiv-broken early signoff model ci clean FORCE
+.PHONY: project-checks ci-function ci-layout ci-targets ci-early all synth equiv equiv-place equiv-broken early signoff model ci clean FORCE
 all: synth
 
 -include flow/flow.mk
@@ -71,9 +71,19 @@ EARLY_INPUT = $(if $(wildcard $(PLACE_DEF)),$(PLACE_DEF),$(BUILD)/synth.v)
 early: $(BUILD)/synth.v
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j $(THREADS)
 
+# The project's own checks run also where the sign-off command fails, and then the target fails.
 signoff: final power-sources
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(MAKE) floorplan-check floorplan-check-broken hold-share hold-share-broken scan-check
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
+	$(MAKE) -k project-checks || status=1; \
+	exit $$status
+
+# PROJECT CHECKS
+# The targets that sign-off does not measure, each with the broken input that it must fail on.
+PROJECT_CHECKS := floorplan-check floorplan-check-broken hold-share hold-share-broken scan-check \
+	reset-x reset-x-netlist reset-x-broken shift-ir shift-ir-broken vt-share vt-share-broken
+
+project-checks:
+	$(MAKE) $(PROJECT_CHECKS)
 
 # MODELS
 model:
