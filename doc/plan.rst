@@ -309,11 +309,12 @@ worst feed region.
 
 The estimate is then 1.4% + 0.6% = 2.0% at 1.0 times, which is 2.5% at 1.25 times against the 3% limit. A mesh of
 20% per rail would put the corner alone at about 2.5%, over the limit. The VDD rail is better placed, because a VDD
-bump sits inside each of its edge regions. These are estimates, and the measured figures come from the sign-off IR
-check and the project's shift script, neither of which has run yet.
+bump sits inside each of its edge regions. These are estimates. The measured figures come from the sign-off IR
+check and the project's shift script, and the README gives them with their runs.
 
-We expect the shift load to stay well below the functional one, because the SRAMs are idle in shift and only one
-group's clock tree switches in each slot.
+In shift only one group's clock tree switches in each slot, and the SRAM enables are off. The SRAM clock gates are
+held open by ``scan_en``, though, so the macro clock pins of a group switch in its slot, and the shift script counts
+their clock energy. Group 2 carries the most of them and is the worst group.
 
 Timing budgets
 --------------

@@ -107,5 +107,23 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 0
      - 0
      - 103,662 cells at synthesis / 15,542; hold buffers 1.49% of cell area
+   * - signoff-2
+     - a4b0604, layout of final-2
+     - whole sign-off, stopped in the SS audits
+     - +18.7 (func, SS); -264 (shift output, SS)
+     - 
+     - +13.4 (func, FF); every hold item passes
+     - 
+     - 
+     - IR 0.80% VDD, 1.25% VSS; 4 outputs without a buffer
+   * - final-3
+     - fd02fd2 (RTL frozen at 59e12ff)
+     - GDS; rebuilt once more at 1b8d8b9 with the same DEF
+     - +3.1
+     - 0
+     - +12.7 (func), +11.4 (shift)
+     - 0
+     - 0
+     - 103,662 cells at synthesis; hold buffers 1.54% of cell area; 8 kept output buffers
 
-Records of the runs that decided something: ``signoff-1.rst``.
+Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``.

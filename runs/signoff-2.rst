@@ -3,8 +3,8 @@ signoff-2: whole sign-off after the reset bypass fix and the post-route hold rep
 
 We ran ``signoff run signoff/fmr.toml -j 4 --record`` at commit a4b0604 on the layout of final-2: the frozen RTL
 (59e12ff), input port buffers, and the new eco stage that repairs hold on the routed wires. All three modes ran at
-SS, TT and FF, with the triple-write workload for power and the bump feed points written from the final DEF. The run
-took about 85 minutes on 4 threads, most of it in the constraint audits at SS (the shift audit alone took 50
+SS, TT and FF, with the triple-write workload for power and the bump feed points written from the final DEF. It ran
+on 4 threads and spent most of its time in the constraint audits at SS (the shift audit alone ran for over 50
 minutes).
 
 The pending list still held the rows of signoff-1 for structure, crossings, capture hold and gate-level simulation.
@@ -41,8 +41,9 @@ Results
      - output setup in ``shift``: ``rst_n`` to ``cpl1_tvalid`` misses by 264 ps at SS and 32 ps at TT; capture hold
        passes (stale row)
    * - clocks, routing, sdc, constrained, exceptions, goals, record
-     - see below
-     - 
+     - not finished
+     - the run was stopped after 90 minutes, while the constraint audit of ``shift`` at SS was still running, so that
+       the next whole run could start on the mended layout; nothing was recorded
 
 Timing at sign-off (worst slack of the setup and hold reports, ns):
 
