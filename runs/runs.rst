@@ -125,5 +125,14 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 0
      - 0
      - 103,662 cells at synthesis; hold buffers 1.54% of cell area; 8 kept output buffers
+   * - signoff-3
+     - 1b8d8b9, layout of final-3
+     - whole sign-off, stopped in the SS audits
+     - +9.0 (func, SS); shift +922, capture +884
+     - 
+     - +12.6 (FF); every hold item passes
+     - 
+     - 
+     - 22 checks pass, none fails; IR 0.81% VDD, 1.25% VSS
 
-Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``.
+Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``.
