@@ -84,7 +84,7 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 ## Open
 
-- Signed off needs one whole run that prints SIGNOFF PASS. The constraint audits at SS take over 50 minutes a mode
+- Sign-off needs one whole run that prints SIGNOFF PASS. The constraint audits at SS take over 50 minutes a mode
   on this block and run one after another, so a whole run takes about three hours on 3 threads (4 ran out of 47 GB).
   Clocks, routing and goals have not finished in any whole run yet, and record needs a finished run. Sdc, constrained
   and exceptions pass in the early run of CI on the placed layout.
