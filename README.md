@@ -100,5 +100,6 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
   0.7 V.
 - With a random start state the tracker's assertion at `rtl/fmr_tracker.sv` line 247 fires on the first edge, before
   the reset has acted. Sign-off's bench runs start from its default and all-ones states and pass.
-- CI took 27.8 minutes at the landing of 20b03f0, against an aim of 20. The early sign-off's
-  constraint audits at SS take most of it.
+- CI (`.ci/run` with an empty HOME) passed on a clean clone of 6be9cb1 in 12.5 minutes on this machine while nothing
+  else ran, within the aim of 20. It took 27.8 minutes at the landing of 20b03f0 on a busier machine, and the early
+  sign-off's constraint audits at SS take most of it, so its time follows the machine.
