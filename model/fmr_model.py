@@ -92,7 +92,7 @@ class Request:
 
 
 class FmrModel:
-    def __init__(self, range_entries=24):
+    def __init__(self, range_entries=16):
         self.range_entries = range_entries
         # Boundaries and SRAM words are not reset: None until written
         self.boundary = [None] * range_entries

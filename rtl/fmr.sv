@@ -2,7 +2,7 @@
 module fmr
   import fmr_pkg::*;
 #(
-  parameter int RANGE_ENTRIES = 24
+  parameter int RANGE_ENTRIES = 16
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         clk,

@@ -2,7 +2,7 @@
 module fmr_range_match
   import fmr_pkg::*;
 #(
-  parameter int RANGE_ENTRIES = 24
+  parameter int RANGE_ENTRIES = 16
 ) (
   input  logic                           clk,
   input  logic                           reset_in,

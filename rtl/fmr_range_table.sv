@@ -1,6 +1,6 @@
 // Range boundaries and valid bits in registers, read by both lanes at once.
 module fmr_range_table #(
-  parameter int RANGE_ENTRIES = 24
+  parameter int RANGE_ENTRIES = 16
 ) (
   input  logic                           clk,
   input  logic                           reset_in,

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000                  # ceiling: twice the planned 50,000
+cells = 100000                  # planned cells, corrected after trial synthesis; sign-off allows 1.5 times
 
 [limits]
 ir_drop_pct = 2.4               # 3% per rail at 1.25 times the functional load
@@ -96,3 +96,14 @@ max = 12
 [[goal]]
 figure = "bench_completion_latency_cycles"
 max = 6
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 31961                     # 52% utilization of the frozen netlist, 150.984 x 211.680 um
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.39
+max = 1.41

@@ -17,7 +17,7 @@ package fmr_tb_pkg;
   localparam int OPCODE_CONFIG_READ = 3;
 
   // SIZES
-  localparam int RANGE_ENTRIES = 24;        // the default of fmr
+  localparam int RANGE_ENTRIES = 16;        // the default of fmr
   localparam int DESCRIPTOR_ENTRIES = 32;
   localparam int GROUP_ENTRIES = 256;
   localparam int NODES = 64;
