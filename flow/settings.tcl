@@ -138,4 +138,9 @@ set sram_clock_gate ICGx4_ASAP7_75t_R
 set hold_buffer_limit 0.08
 set hold_margin 10
 set eco_hold_margin 10
+
+# The routed repair aims for 2% of the period in setup, since sign-off reads the ports against a mean that moves by a
+# few picoseconds from the flow's, and the last paths to close are egress outputs behind hold buffers from the tree
+# stage.
+set eco_setup_margin 20
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
