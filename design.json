@@ -75,7 +75,7 @@
       "+test=timeout",
       "+test=errors",
       "+test=ordering",
-      "+test=reset",
+      "+test=reset +verilator+rand+reset+2",
       "+test=test_reset",
       "+test=slots"
     ]

@@ -4,7 +4,9 @@ fmr design review
 The plan was reviewed by engineers who had no part in it and had only the requirements and the plan. They worked
 concrete cases through it and reported each fault with its failing case. Findings 1 to 12 came from the first review
 of the plan, and findings 13 to 17 from a second review of the changes that followed. Every finding changed
-the plan, and the interface document gives the resulting rules.
+the plan, and the interface document gives the resulting rules. Rows 18 to 20 were added when the range table went
+from 24 to 16 entries. They cover the change itself, a fault of the tracker's assertion that random-start runs
+showed, and a mutant that survives sign-off's mutant check.
 
 The status column gives the result of the covering test or run and the commit or run it comes from. Partly and open
 mean that part of the cover has not run or has failed.
@@ -163,6 +165,38 @@ mean that part of the cover has not run or has failed.
      - The timeout is armed when the egress port accepts the slot's last copy.
      - ``+test=timeout`` (egress stall longer than the timeout interval)
      - passes: ``+test=timeout`` at d3c2f01
+   * - 18
+     - ``RANGE_ENTRIES`` goes from 24 to 16. Indices 16 to 23 were table entries before, and indices 32 and 47 share
+       their low five bits with entries 0 and 15, so a write there could land in a boundary register. A page above
+       the last valid boundary must still fall in the last range.
+     - medium
+     - The RTL, the bench and the model take 16 entries. Boundary writes and reads compare the whole 12-bit index
+       with ``RANGE_ENTRIES``, so an index of 16 or above completes with status 0, writes nothing and reads 0.
+     - ``+test=config``: all 16 boundaries and both descriptor words of the 16 ranges written and read back, a read
+       and a write in every range, the top page in range 15 (and in range 11 with entries 12 to 15 invalid), and a
+       valid boundary written to indices 16, 17, 23, 24, 31, 32, 47 and 4095, which read 0 while entries 0 and 15
+       and every match stay unchanged. The directed configuration case reads and writes index 16
+     - passes: ``+test=config`` in sign-off's bench check of the 16-entry change
+   * - 19
+     - From a random start the tracker's protocol assertion judges the slots before the reset has acted. With
+       ``reset_q`` low and random slot states and issue record, the check that a recorded slot is reserved fails at
+       the first edge. The egress crossbar's credit assertion has the same fault.
+     - low
+     - The tracker's and the crossbar's checks wait until ``reset_in`` has been seen high, by a flag that only
+       simulation builds. Synthesis leaves these blocks out as before, and the tracker's netlist is unchanged.
+     - ``+test=reset`` from a random start. The tracker with a taken slot left free
+       (``tests/cases/tracker_protocol_broken.sed``) fails the assertion after the reset
+     - passes: ``+test=reset`` from a random start in sign-off's bench check
+   * - 20
+     - Sign-off's mutant check leaves one survivor. The write clock gate of lane 1's word-0 context register file
+       takes the inverted clock, so each write lands half a cycle early.
+     - low
+     - No design change. The early write shows only to a read of the same word at the next edge. Word 0 is written
+       only for the slot of the issue record, which is reserved, and read only for the lowest expired slot or the
+       head of the completion queue, which is queued. A slot has one state, so the two addresses differ in every
+       cycle. Word 1 is also written for a retrying slot, which is neither expired nor queued.
+     - Timing analysis of the gate's clock edge. No bench run can reach it
+     - open: listed as a survivor of sign-off's mutant check
 
 The reviewers found these points sound: the outline arithmetic (about 112 um by 157 um), the macro area (2,098 um2
 from the LEFs), the pin counts (432 west, 784 east), both latency counts (9 of 12 and 5 of 6 cycles), the stage 4 path

@@ -5,7 +5,7 @@ The far-memory address router (``fmr``) takes host requests on two lanes, maps e
 sends one transport descriptor per copy to four transport engines and completes every request once its
 acknowledgments are back. This document gives what is seen at the ports and in the configuration tables, with every
 rule a reference model or a testbench needs. The top module is ``fmr`` with one parameter, ``RANGE_ENTRIES``
-(24, allowed 16 to 32). All logic runs on ``clk`` (1.0 ns) in functional mode.
+(16, allowed 16 to 32). All logic runs on ``clk`` (1.0 ns) in functional mode.
 
 Ports
 -----

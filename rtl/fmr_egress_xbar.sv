@@ -151,12 +151,21 @@ module fmr_egress_xbar
   assign row_credit = credits != '0;
   assign reissue_ready = !holder_valid && credits >= (ROW_POINTER_BITS + 1)'(2);
 
+  // From a random start the credits hold nothing until the reset has acted, so the checks wait
+  // until reset_in has been seen high. The flag is for simulation only.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge row_clk) begin
-    if (!row_reset_q) begin
+    if (reset_in) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !row_reset_q) begin
       assert (credits <= (ROW_POINTER_BITS + 1)'(ROW_DEPTH));
       assert (!(row_write && !row_pop && row_count == (ROW_POINTER_BITS + 1)'(ROW_DEPTH)));
     end
   end
+`endif
 
   // ROW WINDOW
   // The two oldest rows are open at once. A stream takes copies of the younger row only once

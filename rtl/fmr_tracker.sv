@@ -241,12 +241,21 @@ module fmr_tracker
   assign write_select = select_slot(write_slot, write_valid);
 
   // PROTOCOL CHECKS
+  // From a random start the registers here and upstream hold nothing until the reset has acted,
+  // so the checks wait until reset_in has been seen high. The flag is for simulation only.
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset_q) begin
+    if (reset_in) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !reset_q) begin
       assert (!take || offer_valid);
       assert (!write_valid || state[write_slot] == SLOT_RESERVED || state[write_slot] == SLOT_RETRY);
     end
   end
+`endif
 
   always_comb begin
     for (int stream = 0; stream < STREAMS; stream++) begin

@@ -2199,6 +2199,84 @@ module fmr_tb;
     stop_traffic();
     wait_idle(4000);
     check_counts_idle();
+    full_range_table();
+    check_counts_idle();
+  endtask
+
+  // FULL RANGE TABLE
+  // Boundaries spread over the whole page space, so that the top page lies above the last one.
+  function automatic logic [35:0] full_table_page(int index);
+    return (36'(index) << 31) | 36'(16 * index + 1);
+  endfunction
+
+  task automatic range_request(int lane, int opcode, logic [35:0] page);
+    int ticket;
+    push_request(lane, opcode, {16'd0, page, 12'h080}, unique_length(lane), allocate_tag(lane), -1, 0, 0, ticket);
+  endtask
+
+  task automatic full_range_table();
+    logic [35:0] page;
+    logic [45:0] word0;
+    logic [45:0] word1;
+    int beyond [8] = '{16, 17, 23, 24, 31, 32, 47, 4095};
+
+    // FILL AND READ BACK
+    // Groups stay within the 16 entries that the spread case wrote.
+    for (int index = 0; index < range_entries; index++) begin
+      page = full_table_page(index);
+      word0 = {1'b0, 2'(1 + index % 3), 3'(index % 3), 4'(index % 5), page};
+      word1 = {22'(22'h3fffff - index * 22'h012345), 8'((3 * index) % 13), 16'(16'hc000 + index * 16'h0101)};
+      config_op(OPCODE_CONFIG_WRITE, 1, index, 64'(word0), -1);
+      config_op(OPCODE_CONFIG_WRITE, 2, index, 64'(word1), -1);
+      config_op(OPCODE_CONFIG_WRITE, 0, index, {27'd0, 1'b1, page}, -1);
+    end
+    for (int index = 0; index < range_entries; index++) begin
+      for (int table_number = 0; table_number < 3; table_number++) begin
+        config_op(OPCODE_CONFIG_READ, table_number, index, '0, -1);
+      end
+    end
+
+    // EVERY RANGE AND THE TOP PAGE
+    for (int index = 0; index < range_entries; index++) begin
+      range_request(index % 2, OPCODE_READ, full_table_page(index) + 36'(index));
+      range_request(1 - index % 2, OPCODE_WRITE, full_table_page(index) + 36'(index));
+    end
+    range_request(0, OPCODE_READ, 36'hfffffffff);
+    range_request(1, OPCODE_WRITE, 36'hfffffffff);
+    range_request(0, OPCODE_WRITE, full_table_page(range_entries - 1) - 36'd1);
+    range_request(1, OPCODE_READ, full_table_page(0) - 36'd1);
+    wait_idle(4000);
+
+    // LAST VALID ENTRY BELOW THE TOP
+    for (int index = 12; index < range_entries; index++) begin
+      config_op(OPCODE_CONFIG_WRITE, 0, index, {27'd0, 1'b0, full_table_page(index)}, -1);
+    end
+    range_request(0, OPCODE_READ, 36'hfffffffff);
+    range_request(1, OPCODE_WRITE, full_table_page(13));
+    wait_idle(4000);
+    for (int index = 12; index < range_entries; index++) begin
+      config_op(OPCODE_CONFIG_WRITE, 0, index, {27'd0, 1'b1, full_table_page(index)}, -1);
+    end
+
+    // WRITES PAST THE END
+    // A valid boundary at page 0 would move every match up by one range. Indices 32 and 47 share
+    // their low five bits with entries 0 and 15, and word 1 at index 32 with the word of range 0.
+    foreach (beyond[number]) begin
+      config_op(OPCODE_CONFIG_WRITE, 0, beyond[number], {27'd0, 1'b1, 36'd0}, -1);
+    end
+    foreach (beyond[number]) begin
+      config_op(OPCODE_CONFIG_READ, 0, beyond[number], '0, -1);
+    end
+    config_op(OPCODE_CONFIG_WRITE, 2, DESCRIPTOR_ENTRIES, 64'h3fffffffffff, -1);
+    config_op(OPCODE_CONFIG_READ, 2, DESCRIPTOR_ENTRIES, '0, -1);
+    config_op(OPCODE_CONFIG_READ, 2, 0, '0, -1);
+    config_op(OPCODE_CONFIG_READ, 0, 0, '0, -1);
+    config_op(OPCODE_CONFIG_READ, 0, range_entries - 1, '0, -1);
+    range_request(0, OPCODE_READ, 36'd0);
+    range_request(1, OPCODE_WRITE, full_table_page(0));
+    range_request(0, OPCODE_WRITE, 36'hfffffffff);
+    range_request(1, OPCODE_READ, full_table_page(range_entries - 1) - 36'd1);
+    wait_idle(4000);
   endtask
 
   task automatic test_errors();
