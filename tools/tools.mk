@@ -47,6 +47,17 @@ run_synth = rm -rf $(4)/rtl && mkdir -p $(4)/rtl && cp $(2) $(4)/rtl/ && \
 
 SYNTH_SCRIPTS := tools/synth.tcl
 
+# $(call run_unit_sizes,TOP,RTL,SDC,OUTDIR,FLAT_RESULTS)
+# The same synthesis with the module borders kept, for the cells, registers and area of each unit under the top.
+UNIT_SIZES_SCRIPT := tools/unit_sizes.tcl
+run_unit_sizes = rm -rf $(4)/rtl && mkdir -p $(4)/rtl && cp $(2) $(4)/rtl/ && \
+	SYNTH_TOP='$(1)' SYNTH_RTL='$(addprefix $(4)/rtl/,$(notdir $(2)))' SYNTH_SDC='$(3)' SYNTH_OUT='$(4)' \
+	SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' SYNTH_MACROS='$(MACRO_NAMES)' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_WIRES='$(PLATFORM_DIR)/setRC.tcl' \
+	SYNTH_THREADS='$(THREADS)' SYNTH_SDC_DIR='$(SIGNOFF_DIR)' UNIT_ORDER='$(UNIT_ORDER)' UNIT_FLAT_RESULTS='$(5)' \
+	TMPDIR=/tmp $(SYNTH_TOOL) $(UNIT_SIZES_SCRIPT) > $(4)/unit_sizes.log 2>&1 || \
+	{ grep -v '^Warning' $(4)/unit_sizes.log | tail -30; exit 1; }
+
 # EQUIVALENCE
 # $(call run_equiv,TOP,RTL,NETLIST,STAGES,WORKDIR)
 run_equiv = THREADS='$(THREADS)' SYNTH_TOOL='$(SYNTH_TOOL)' EQUIV_TOOL='$(EQUIV_TOOL)' \
@@ -62,6 +73,9 @@ ROUTED_REPAIR := tools/hooks/routed_repair.tcl
 run_layout = env ROUTED_REPAIR=$(abspath $(ROUTED_REPAIR)) $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(THREADS) -log $(2) $(1)
 
 # SIMULATION
+# The simulator's option that puts unpacked arrays into a VCD.
+SIM_DUMP_ARRAYS := +vcd_arrays
+
 # $(call run_sim,FILELIST,TOP,SEED)
 run_sim = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
