@@ -27,6 +27,7 @@ all: synth
 -include flow/scan.mk
 -include flow/checks.mk
 -include flow/reset_x.mk
+-include flow/handoff.mk
 
 # SYNTHESIS
 synth: $(BUILD)/synth.v
@@ -80,7 +81,7 @@ signoff: final power-sources
 # PROJECT CHECKS
 # The targets that sign-off does not measure, each with the broken input that it must fail on.
 PROJECT_CHECKS := floorplan-check floorplan-check-broken hold-share hold-share-broken scan-check \
-	reset-x reset-x-netlist reset-x-broken shift-ir shift-ir-broken vt-share vt-share-broken
+	reset-x reset-x-netlist reset-x-broken ir-loads ir-loads-broken vt-share vt-share-broken
 
 project-checks:
 	$(MAKE) $(PROJECT_CHECKS)

@@ -1,25 +1,45 @@
-# SHIFT-LOAD DROP
-# The drop of each group's shift load, from the final layout, its parasitics and bumps and the scan groups. The broken
-# run feeds VDD from its one bump at the block's origin, so the drop verdict itself must fail; the case file's source
-# voltage has to equal IR_SUPPLY_VOLTS.
-SHIFT_IR_DIR := $(BUILD)/shift_ir
+# STATIC DROP OF BOTH LOADS
+# The functional peak takes the activity of an RTL run of the write workload, by the netlist's register names; the
+# shift load switches half of each group's flops in its slot. Both are solved at TT 0.7 V and SS 0.63 V, at 1.0 and
+# 1.25 times, and every row at 1.25 times must stay within 3%. The broken run feeds VDD from its one bump at
+# (25, 25) um, so the drop verdict itself must fail.
+IR_DIR := $(BUILD)/ir
+IR_SIM_DIR := $(IR_DIR)/sim
+IR_SIM_FILES = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v)) $(PLATFORM_DIR)/verilog/stdcell/empty.v \
+	$(sort $(wildcard models/*.sv)) $(SYNTH_RTL_COPY) tb/fmr_tb_pkg.sv tb/fmr_tb.sv tb/fmr_ir_dump_tb.sv
 
-shift_ir = RESULTS=$(abspath $(BUILD)) SHIFT_IR_VOLTS=$(IR_SUPPLY_VOLTS) \
-	SHIFT_IR_REPORT=$(abspath $(SHIFT_IR_DIR))/$(1).rpt $(2) \
-	$(call run_layout,scripts/shift_ir.tcl,$(SHIFT_IR_DIR)/$(1).log) > /dev/null
+# The bench must pass, and every kept register must be found in the dump.
+$(IR_DIR)/activity.tsv: $(BUILD)/synth.v tb/fmr_ir_dump_tb.sv scripts/ir_activity.py tb/fmr_tb.sv tb/fmr_tb_pkg.sv
+	mkdir -p $(IR_SIM_DIR)
+	printf '%s\n' $(abspath $(IR_SIM_FILES)) > $(IR_SIM_DIR)/files.f
+	$(call run_sim_cells,$(IR_SIM_DIR)/files.f,fmr_ir_dump_tb,1) $(SIM_DUMP_ARRAYS) +test=write_workload \
+		+dump=$(IR_SIM_DIR)/write_workload.vcd > $(IR_SIM_DIR)/sim.log 2>&1 || { tail -20 $(IR_SIM_DIR)/sim.log; exit 1; }
+	grep -q '^BENCH PASS' $(IR_SIM_DIR)/sim.log
+	python3 scripts/ir_activity.py $(IR_SIM_DIR)/write_workload.vcd --log $(IR_SIM_DIR)/sim.log \
+		--registers $(BUILD)/synth_registers.tsv --out $@
 
-.PHONY: shift-ir shift-ir-broken vt-share vt-share-broken
+ir_loads = RESULTS=$(abspath $(BUILD)) IR_LOADS_DIR=$(abspath $(1)) IR_ACTIVITY=$(abspath $(IR_DIR))/activity.tsv $(2) \
+	$(call run_layout,scripts/ir_loads.tcl,$(1)/ir_loads.log) > /dev/null
 
-shift-ir: $(BUILD)/final/final.odb $(BUILD)/final_report/final.rpt
-	mkdir -p $(SHIFT_IR_DIR)
-	$(call shift_ir,shift_ir,) || { grep -E '^shift ir|Error' $(SHIFT_IR_DIR)/shift_ir.log; exit 1; }
-	sed -n '/^group/,$$p' $(SHIFT_IR_DIR)/shift_ir.rpt
-	grep -q '^shift ir: PASS' $(SHIFT_IR_DIR)/shift_ir.log
+.PHONY: ir-loads ir-loads-broken vt-share vt-share-broken
 
-shift-ir-broken: $(BUILD)/final/final.odb $(BUILD)/final_report/final.rpt
-	mkdir -p $(SHIFT_IR_DIR)
-	! $(call shift_ir,shift_ir_broken,SHIFT_IR_VDD_SOURCES=$(abspath tests/cases/shift_ir_broken.csv))
-	grep '^shift ir: FAIL worst group' $(SHIFT_IR_DIR)/shift_ir_broken.log
+# The maps are drawn whatever the verdict, for any run that got as far as the table.
+ir-loads: $(BUILD)/final/final.odb $(BUILD)/final_report/final.rpt $(IR_DIR)/activity.tsv
+	mkdir -p $(IR_DIR)
+	rm -f $(IR_DIR)/maps.txt $(IR_DIR)/ir_map_*.png
+	status=0; $(call ir_loads,$(IR_DIR),) || status=1; \
+	if test -f $(IR_DIR)/maps.txt; then \
+		python3 scripts/ir_map.py $(IR_DIR)/maps.txt --def $(BUILD)/final/final.def --out $(IR_DIR) || status=1; \
+	else status=1; fi; \
+	grep -E '^ir loads: FAIL' $(IR_DIR)/ir_loads.log; \
+	test $$status -eq 0
+	sed -n '/^load/,$$p' $(IR_DIR)/ir_loads.rpt
+	grep -q '^ir loads: PASS' $(IR_DIR)/ir_loads.log
+
+ir-loads-broken: $(BUILD)/final/final.odb $(BUILD)/final_report/final.rpt $(IR_DIR)/activity.tsv
+	mkdir -p $(IR_DIR)/broken
+	! $(call ir_loads,$(IR_DIR)/broken,IR_BUMPS_VDD=$(abspath tests/cases/ir_loads_broken.csv))
+	grep '^ir loads: FAIL worst' $(IR_DIR)/broken/ir_loads.log
 
 # SLVT SHARE
 # Standard cells of the final DEF by threshold voltage; the broken fragment holds too many SLVT cells.
