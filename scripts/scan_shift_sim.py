@@ -8,6 +8,8 @@ import sys
 from pathlib import Path
 
 EXTRA_BITS = 8
+WATCH_ROUNDS = 8
+CYCLE_NS = 2.5
 CLOCK_TO_OUTPUT_NS = 0.05
 CONTROL_INPUTS = {"test_clk": "test_clk", "test_rst_n": "test_rst_n", "test_mode": "test_mode",
                   "scan_en": "scan_en", "scan_in": "scan_in", "clk": "1'b0", "rst_n": "1'b1"}
@@ -20,52 +22,140 @@ def fail(message):
     sys.exit(1)
 
 
-# CHAIN AND GROUP FILES
-def read_chains(path):
-    chains = {}
+def records(path):
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split()
-        if len(fields) != 7 or fields[2] not in ("flop", "latch"):
-            fail(f"{path}:{number}: cannot read '{line}'")
-        chain, bit, kind, instance, group = int(fields[0]), fields[1], fields[2], fields[3], int(fields[4])
-        chains.setdefault(chain, []).append({"bit": bit, "kind": kind, "instance": instance, "group": group})
-    for chain, cells in chains.items():
-        flops = [cell for cell in cells if cell["kind"] == "flop"]
-        if [int(cell["bit"]) for cell in flops] != list(range(len(flops))):
-            fail(f"{path}: the bits of chain {chain} are not numbered 0 to {len(flops) - 1}")
+        if line.strip() and not line.startswith("#"):
+            yield number, line.split()
+
+
+# CHAIN FILE
+def read_chains(path, patch_path=None):
+    chains = {}
+    current = None
+    for number, fields in records(path):
+        where = f"{path}:{number}"
+        try:
+            if fields[0] == "chain" and len(fields) == 8:
+                current = {"scan_in": fields[2], "scan_out": fields[3], "group": int(fields[4]), "clock": fields[5],
+                           "length": int(fields[6]), "out_invert": fields[7] == "-", "cells": []}
+                if int(fields[1]) in chains or fields[7] not in "+-":
+                    raise ValueError
+                chains[int(fields[1])] = current
+            elif fields[0] == "flop" and len(fields) == 6 and current is not None and fields[5] in "+-":
+                current["cells"].append({"kind": "flop", "bit": int(fields[1]), "instance": fields[2],
+                                         "group": int(fields[3]), "clock": fields[4], "invert": fields[5] == "-"})
+            elif fields[0] == "latch" and len(fields) == 5 and current is not None and fields[4] in "+-":
+                current["cells"].append({"kind": "latch", "instance": fields[1], "group": int(fields[2]),
+                                         "clock": fields[3], "invert": fields[4] == "-"})
+            else:
+                raise ValueError
+        except ValueError:
+            fail(f"{where}: cannot read '{' '.join(fields)}'")
+    if sorted(chains) != list(range(len(chains))) or not chains:
+        fail(f"{path}: chains are not numbered 0 to {len(chains) - 1}")
+    if patch_path:
+        patch_chains(chains, patch_path)
+    for number, chain in chains.items():
+        flops = [cell for cell in chain["cells"] if cell["kind"] == "flop"]
+        if [cell["bit"] for cell in flops] != list(range(len(flops))) or len(flops) != chain["length"]:
+            fail(f"{path}: chain {number} does not hold flops 0 to {chain['length'] - 1}")
+        if chain["cells"][0]["kind"] != "flop":
+            fail(f"{path}: chain {number} starts with a latch")
+        for port in ("scan_in", "scan_out"):
+            if not re.fullmatch(port + r"\[\d+\]", chain[port]):
+                fail(f"{path}: chain {number} has no {port} port ({chain[port]})")
     return chains
 
 
-def read_group_sources(path):
-    sources = {}
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split()
-        if len(fields) != 6:
-            fail(f"{path}:{number}: cannot read '{line}'")
-        sources.setdefault(int(fields[0]), set()).add(fields[5])
-    for group, found in sources.items():
-        if len(found) != 1:
-            fail(f"{path}: group {group} has several clock sources: {sorted(found)}")
-    return {group: found.pop() for group, found in sources.items()}
+# A case file swaps two flops of the chain file, each named by chain and bit, which the simulation must then catch.
+def patch_chains(chains, case_path):
+    for number, fields in records(case_path):
+        if len(fields) != 5 or fields[0] != "swap_flops":
+            fail(f"{case_path}:{number}: cannot read '{' '.join(fields)}'")
+        cells = []
+        for chain, bit in ((int(fields[1]), int(fields[2])), (int(fields[3]), int(fields[4]))):
+            found = [cell for cell in chains.get(chain, {"cells": []})["cells"]
+                     if cell["kind"] == "flop" and cell["bit"] == bit]
+            if not found:
+                fail(f"{case_path}:{number}: chain {chain} has no bit {bit}")
+            cells.append(found[0])
+        first, second = cells
+        first["instance"], second["instance"] = second["instance"], first["instance"]
+        print(f"scan shift: patched {case_path}: {first['instance']} and {second['instance']} trade places "
+              "in the chain file")
+
+
+# GROUP FILE
+# Every group must agree with the chain file on its clock and its flops.
+def read_groups(path, chains):
+    groups = {}
+    shares = {}
+    startup = None
+    for number, fields in records(path):
+        where = f"{path}:{number}"
+        try:
+            if fields[0] == "startup" and len(fields) == 2:
+                startup = int(fields[1])
+            elif fields[0] == "group" and len(fields) == 12:
+                groups[int(fields[1])] = {"clock": fields[2], "source": fields[3], "phase": float(fields[4]),
+                                          "edge": int(fields[5]), "flops": int(fields[6]), "latches": int(fields[7]),
+                                          "chains": [] if fields[8] == "-" else [int(chain) for chain in
+                                                                                fields[8].split(",")],
+                                          "load": int(fields[9]), "capture": int(fields[10]),
+                                          "unload": int(fields[11])}
+            elif fields[0] == "share" and len(fields) == 4:
+                shares[(int(fields[1]), int(fields[2]))] = int(fields[3])
+            else:
+                raise ValueError
+        except ValueError:
+            fail(f"{where}: cannot read '{' '.join(fields)}'")
+    if sorted(groups) != [0, 1, 2, 3] or startup is None:
+        fail(f"{path}: groups {sorted(groups)} instead of 0 to 3, or no startup record")
+    if sorted(group["edge"] for group in groups.values()) != [1, 2, 3, 4]:
+        fail(f"{path}: the groups do not pulse at four distinct edges of the round")
+    for number, group in groups.items():
+        if abs(group["phase"] - (group["edge"] - 1) * CYCLE_NS) > 1e-6:
+            fail(f"{path}: group {number} at {group['phase']} ns does not pulse at edge {group['edge']} of the round")
+    for step in ("load", "capture", "unload"):
+        if len({group[step] for group in groups.values()}) != 1:
+            fail(f"{path}: the groups differ in their {step} edges")
+
+    counted = {}
+    latches = {number: 0 for number in groups}
+    for number, chain in chains.items():
+        if chain["group"] not in groups or chain["clock"] != groups[chain["group"]]["clock"]:
+            fail(f"chain {number} is on {chain['clock']} of group {chain['group']}, which the group file lacks")
+        for cell in chain["cells"]:
+            if cell["group"] not in groups or cell["clock"] != groups[cell["group"]]["clock"]:
+                fail(f"{cell['instance']} is on {cell['clock']} of group {cell['group']}, which the group file lacks")
+            if cell["kind"] == "flop":
+                counted[(cell["group"], number)] = counted.get((cell["group"], number), 0) + 1
+            else:
+                latches[cell["group"]] += 1
+    if counted != shares:
+        fail(f"the share records of {path} differ from the flops of the chain file")
+    for number, group in groups.items():
+        owned = [chain for chain in sorted(chains) if chains[chain]["group"] == number]
+        if group["chains"] != owned:
+            fail(f"group {number} lists chains {group['chains']}, the chain file {owned}")
+        flops = sum(count for (member, _), count in counted.items() if member == number)
+        if (group["flops"], group["latches"]) != (flops, latches[number]):
+            fail(f"group {number} lists {group['flops']} flops and {group['latches']} latches, "
+                  f"the chain file {flops} and {latches[number]}")
+    return startup, groups
 
 
 # NETLIST PATCH
 # A case file names two flops by chain and bit, and their SI connections are swapped in a copy of the
 # netlist, which must then fail.
 def patch_netlist(text, case_path, chains):
-    for number, line in enumerate(Path(case_path).read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = line.split()
+    for number, fields in records(case_path):
         if len(fields) != 5 or fields[0] != "swap_si":
-            fail(f"{case_path}:{number}: cannot read '{line}'")
+            fail(f"{case_path}:{number}: cannot read '{' '.join(fields)}'")
         instances = []
-        for chain, bit in ((int(fields[1]), fields[2]), (int(fields[3]), fields[4])):
-            found = [cell["instance"] for cell in chains.get(chain, []) if cell["bit"] == bit]
+        for chain, bit in ((int(fields[1]), int(fields[2])), (int(fields[3]), int(fields[4]))):
+            found = [cell["instance"] for cell in chains.get(chain, {"cells": []})["cells"]
+                     if cell["kind"] == "flop" and cell["bit"] == bit]
             if not found:
                 fail(f"{case_path}:{number}: chain {chain} has no bit {bit}")
             instances.append(found[0])
@@ -133,11 +223,30 @@ def cell_models(text, model_dir):
 
 
 # TESTBENCH
-def testbench(top, ports, chains, sources, rounds):
-    count = max(chains) + 1
-    lengths = [sum(cell["kind"] == "flop" for cell in chains[chain]) for chain in range(count)]
-    first = [next(cell["group"] for cell in chains[chain] if cell["kind"] == "flop") for chain in range(count)]
-    last = [[cell["group"] for cell in chains[chain] if cell["kind"] == "flop"][-1] for chain in range(count)]
+# Flops and latches are read through their hierarchical names in the netlist, so that every cell of the chain file
+# is checked against the cell that the netlist holds at that place.
+def array(values):
+    return "'{" + ", ".join(str(int(value)) for value in values) + "}"
+
+
+def testbench(top, ports, chains, startup, groups):
+    count = len(chains)
+    flops = []
+    latches = []
+    for number in range(count):
+        for cell in chains[number]["cells"]:
+            if cell["kind"] == "flop":
+                flops.append((number, cell))
+            else:
+                latches.append((number, cell, len(flops) - 1))
+    lengths = [chains[number]["length"] for number in range(count)]
+    first = [chains[number]["cells"][0]["group"] for number in range(count)]
+    last = [[cell["group"] for cell in chains[number]["cells"] if cell["kind"] == "flop"][-1]
+            for number in range(count)]
+    steps = {step: groups[0][step] for step in ("load", "capture", "unload")}
+    rounds = max(lengths)
+    depth = max(rounds + EXTRA_BITS, -(-steps["load"] // 4), -(-steps["unload"] // 4)) + 1
+
     connections = []
     for direction, width, name in ports:
         if direction == "input":
@@ -146,13 +255,29 @@ def testbench(top, ports, chains, sources, rounds):
             connections.append(f"    .{name}({CONTROL_OUTPUTS.get(name, '')})")
     probes = []
     for group in range(4):
-        instance, pin = sources[group].rsplit("/", 1)
+        instance, pin = groups[group]["source"].rsplit("/", 1)
         probes.append(f"  always @(posedge dut.\\{instance} .{pin}) pulses[{group}]++;")
+    samples = [f"    flop_qn[{index}] = dut.\\{cell['instance']} .QN;" for index, (_, cell) in enumerate(flops)]
+    samples += [f"    latch_q[{index}] = dut.\\{cell['instance']} .Q;" for index, (_, cell, _) in enumerate(latches)]
+
+    # A dummy entry keeps the latch arrays valid where the chains have no latch.
+    latch_rows = latches + [(0, {"invert": False}, 0)]
     return TESTBENCH.format(
-        chains=count, rounds=rounds, extra=EXTRA_BITS,
-        lengths=", ".join(map(str, lengths)), first=", ".join(map(str, first)),
-        last=", ".join(map(str, last)), top=top, connections=",\n".join(connections),
-        probes="\n".join(probes))
+        top=top, settle=4 * CLOCK_TO_OUTPUT_NS, chains=count, rounds=rounds, extra=EXTRA_BITS, depth=depth,
+        watch=WATCH_ROUNDS,
+        flops=len(flops), latches=len(latches),
+        startup=startup, load=steps["load"], capture=steps["capture"], unload=steps["unload"],
+        lengths=array(lengths), first=array(first), last=array(last),
+        scan_in=array(int(re.search(r"\d+", chains[number]["scan_in"]).group()) for number in range(count)),
+        scan_out=array(int(re.search(r"\d+", chains[number]["scan_out"]).group()) for number in range(count)),
+        out_invert=array(chains[number]["out_invert"] for number in range(count)),
+        group_at=array(sorted(range(4), key=lambda group: groups[group]["edge"])),
+        flop_chain=array(number for number, _ in flops), flop_bit=array(cell["bit"] for _, cell in flops),
+        flop_group=array(cell["group"] for _, cell in flops), flop_invert=array(cell["invert"] for _, cell in flops),
+        latch_chain=array(number for number, _, _ in latch_rows),
+        latch_after=array(after for _, _, after in latch_rows),
+        latch_invert=array(cell["invert"] for _, cell, _ in latch_rows),
+        connections=",\n".join(connections), probes="\n".join(probes), samples="\n".join(samples))
 
 
 TESTBENCH = r"""`timescale 1ns/10ps
@@ -160,9 +285,28 @@ module scan_shift_tb;
   localparam int CHAINS = {chains};
   localparam int ROUNDS = {rounds};
   localparam int BITS = ROUNDS + {extra};
-  localparam int LENGTH [CHAINS] = '{{{lengths}}};
-  localparam int FIRST_GROUP [CHAINS] = '{{{first}}};
-  localparam int LAST_GROUP [CHAINS] = '{{{last}}};
+  localparam int DEPTH = {depth};
+  localparam int WATCH = {watch};
+  localparam int FLOPS = {flops};
+  localparam int LATCHES = {latches};
+  localparam int STARTUP_EDGES = {startup};
+  localparam int LOAD_EDGES = {load};
+  localparam int CAPTURE_EDGES = {capture};
+  localparam int UNLOAD_EDGES = {unload};
+  localparam int LENGTH [CHAINS] = {lengths};
+  localparam int FIRST_GROUP [CHAINS] = {first};
+  localparam int LAST_GROUP [CHAINS] = {last};
+  localparam int SCAN_IN_BIT [CHAINS] = {scan_in};
+  localparam int SCAN_OUT_BIT [CHAINS] = {scan_out};
+  localparam bit OUT_INVERT [CHAINS] = {out_invert};
+  localparam int GROUP_AT [4] = {group_at};
+  localparam int FLOP_CHAIN [FLOPS] = {flop_chain};
+  localparam int FLOP_BIT [FLOPS] = {flop_bit};
+  localparam int FLOP_GROUP [FLOPS] = {flop_group};
+  localparam bit FLOP_INVERT [FLOPS] = {flop_invert};
+  localparam int LATCH_CHAIN [LATCHES + 1] = {latch_chain};
+  localparam int LATCH_AFTER [LATCHES + 1] = {latch_after};
+  localparam bit LATCH_INVERT [LATCHES + 1] = {latch_invert};
 
   logic test_clk = 1'b0;
   logic test_rst_n = 1'b0;
@@ -180,45 +324,94 @@ module scan_shift_tb;
   int pulses [4] = '{{0, 0, 0, 0}};
 {probes}
 
-  bit pattern [CHAINS][BITS];
-  bit loaded [CHAINS][BITS];
-  logic observed [CHAINS][BITS];
+  bit pattern [CHAINS][DEPTH];
+  bit loaded [CHAINS][DEPTH];
+  logic observed [CHAINS][DEPTH];
+  logic flop_qn [FLOPS];
+  logic flop_before [FLOPS];
+  logic latch_q [LATCHES + 1];
   int measured [CHAINS];
   int errors = 0;
+
+  task automatic problem(input string message);
+    errors++;
+    if (errors <= 40) $error("%s", message);
+  endtask
+
+  // Outputs settle one clock-to-output delay after the clock, a latch after its clock falls.
+  task automatic sample_cells();
+    #({settle});
+{samples}
+  endtask
 
   task automatic cycle();
     #1.25 test_clk = 1'b1;
     #1.25 test_clk = 1'b0;
   endtask
 
-  task automatic expect_pulses(input string step, input int previous [4], input int count);
-    for (int group = 0; group < 4; group++) begin
-      if (pulses[group] - previous[group] != count) begin
-        $error("%s: group %0d pulsed %0d times, expected %0d", step, group, pulses[group] - previous[group], count);
-        errors++;
+  // Only the group given pulses at an edge, or every group where the group is -1.
+  task automatic expect_pulses(input string step, input int edge_index, input int previous [4], input int group);
+    int expected;
+    for (int member = 0; member < 4; member++) begin
+      expected = group < 0 || member == group;
+      if (pulses[member] - previous[member] != expected) begin
+        problem($sformatf("%s: group %0d pulsed %0d times at edge %0d, expected %0d", step, member,
+                          pulses[member] - previous[member], edge_index + 1, expected));
+      end
+    end
+  endtask
+
+  task automatic expect_phase(input string step);
+    if (test_phase !== 2'd3) begin
+      problem($sformatf("%s: test_phase is %b at the step's boundary, expected 11", step, test_phase));
+    end
+  endtask
+
+  // Each cell must hold the bit that entered its chain at its own bit position, with its polarity. A flop that
+  // has not been reached yet is an error only where the step must fill every chain.
+  task automatic check_cells(input string step, input int completed, input bit require_all);
+    int chain;
+    int index;
+    logic expected;
+    sample_cells();
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      chain = FLOP_CHAIN[flop];
+      index = completed - 1 - FLOP_BIT[flop];
+      if (index < 0) begin
+        if (require_all) problem($sformatf("%s: chain %0d bit %0d not reached after %0d rounds", step, chain,
+                                           FLOP_BIT[flop], completed));
+        continue;
+      end
+      expected = !(pattern[chain][index] ^ FLOP_INVERT[flop]);
+      if (flop_qn[flop] !== expected) begin
+        problem($sformatf("%s: chain %0d bit %0d has QN %b after %0d rounds, expected %b", step, chain,
+                          FLOP_BIT[flop], flop_qn[flop], completed, expected));
+      end
+    end
+    for (int latch = 0; latch < LATCHES; latch++) begin
+      chain = LATCH_CHAIN[latch];
+      index = completed - 1 - FLOP_BIT[LATCH_AFTER[latch]];
+      if (index < 0) continue;
+      expected = pattern[chain][index] ^ LATCH_INVERT[latch];
+      if (latch_q[latch] !== expected) begin
+        problem($sformatf("%s: latch after chain %0d bit %0d has Q %b after %0d rounds, expected %b", step, chain,
+                          FLOP_BIT[LATCH_AFTER[latch]], latch_q[latch], completed, expected));
       end
     end
   endtask
 
   // START-UP, SHIFT AND CAPTURE STEPS
-  // The controller's edge counts: after test_rst_n, 3 silent edges bring the phase to 3; a load or
-  // an unload of k rounds is 4 k edges, group g pulsing at edge 4 i + g + 1 of round i; a capture is
-  // 4 edges with scan_en low, all groups pulsing at the first. Every step ends at phase 3.
-  task automatic expect_phase(input string step);
-    if (test_phase !== 2'd3) begin
-      $error("%s: test_phase is %b at the step's boundary, expected 11", step, test_phase);
-      errors++;
-    end
-  endtask
-
+  // The edge counts and the edge of each group in a round come from the group file. Every step ends at phase 3.
   task automatic start_up();
     int previous [4];
     test_rst_n = 1'b0;
     cycle();
     test_rst_n = 1'b1;
     previous = pulses;
-    repeat (3) cycle();
-    expect_pulses("start-up", previous, 0);
+    repeat (STARTUP_EDGES) cycle();
+    for (int group = 0; group < 4; group++) begin
+      if (pulses[group] != previous[group]) problem($sformatf("start-up: group %0d pulsed", group));
+    end
     expect_phase("start-up");
   endtask
 
@@ -226,24 +419,41 @@ module scan_shift_tb;
     foreach (pattern[chain, bit_index]) pattern[chain][bit_index] = 1'($urandom_range(1));
   endtask
 
-  // Each chain's input is set ahead of its first flop's edge and its output read ahead of its
-  // last flop's edge.
-  task automatic shift(input string step, input int rounds);
+  // Each chain's input is set ahead of its first flop's edge and its output read ahead of its last flop's edge.
+  // In the last rounds of a watched step every flop may change only at its own group's edge, and every cell is
+  // checked at the end of each round.
+  task automatic shift(input string step, input int edges, input bit watch);
     int previous [4];
     int group;
     int round;
+    bit watched;
     expect_phase(step);
-    previous = pulses;
-    for (int edge_index = 0; edge_index < 4 * rounds; edge_index++) begin
-      group = edge_index % 4;
+    for (int edge_index = 0; edge_index < edges; edge_index++) begin
+      group = GROUP_AT[edge_index % 4];
       round = edge_index / 4;
+      watched = watch && edge_index >= edges - 4 * WATCH;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        if (LAST_GROUP[chain] == group) observed[chain][round] = scan_out[chain];
-        if (FIRST_GROUP[chain] == group) scan_in[chain] = pattern[chain][round];
+        if (LAST_GROUP[chain] == group) observed[chain][round] = scan_out[SCAN_OUT_BIT[chain]];
+        if (FIRST_GROUP[chain] == group) scan_in[SCAN_IN_BIT[chain]] = pattern[chain][round];
       end
+      if (watched) begin
+        sample_cells();
+        flop_before = flop_qn;
+      end
+      previous = pulses;
       cycle();
+      expect_pulses(step, edge_index, previous, group);
+      if (watched) begin
+        sample_cells();
+        for (int flop = 0; flop < FLOPS; flop++) begin
+          if (flop_qn[flop] !== flop_before[flop] && FLOP_GROUP[flop] != group) begin
+            problem($sformatf("%s: chain %0d bit %0d of group %0d changed at the edge of group %0d", step,
+                              FLOP_CHAIN[flop], FLOP_BIT[flop], FLOP_GROUP[flop], group));
+          end
+        end
+        if (edge_index % 4 == 3) check_cells(step, round + 1, 1'b0);
+      end
     end
-    expect_pulses(step, previous, rounds);
     expect_phase(step);
     #10;
   endtask
@@ -252,24 +462,22 @@ module scan_shift_tb;
     int previous [4];
     expect_phase("capture");
     scan_en = 1'b0;
-    previous = pulses;
-    cycle();
-    expect_pulses("capture edge", previous, 1);
-    previous = pulses;
-    repeat (3) cycle();
-    expect_pulses("capture rest", previous, 0);
+    for (int edge_index = 0; edge_index < CAPTURE_EDGES; edge_index++) begin
+      previous = pulses;
+      cycle();
+      expect_pulses("capture", edge_index, previous, edge_index == 0 ? -1 : 4);
+    end
     expect_phase("capture");
     scan_en = 1'b1;
     #10;
   endtask
 
-  // A chain of n flops returns bit i at output round n + i, inverted when n is odd.
-  task automatic expect_tail(input string step, input int chain);
-    for (int index = LENGTH[chain]; index < BITS; index++) begin
-      if (observed[chain][index] !== (pattern[chain][index - LENGTH[chain]] ^ LENGTH[chain][0])) begin
-        $error("%s: chain %0d bit %0d read %b, expected %b", step, chain, index, observed[chain][index],
-               pattern[chain][index - LENGTH[chain]] ^ LENGTH[chain][0]);
-        errors++;
+  // A chain of n flops returns bit i at output round n + i.
+  task automatic expect_tail(input string step, input int chain, input int rounds);
+    for (int index = LENGTH[chain]; index < rounds; index++) begin
+      if (observed[chain][index] !== (pattern[chain][index - LENGTH[chain]] ^ OUT_INVERT[chain])) begin
+        problem($sformatf("%s: chain %0d bit %0d read %b, expected %b", step, chain, index, observed[chain][index],
+                          pattern[chain][index - LENGTH[chain]] ^ OUT_INVERT[chain]));
         break;
       end
     end
@@ -277,42 +485,49 @@ module scan_shift_tb;
 
   initial begin
     int unknown;
+    int index;
     bit match;
     start_up();
 
     // SHIFT THROUGH
+    // The length of every chain is measured at its ports, independently of the chain file.
     fill();
-    shift("shift through", BITS);
+    shift("shift through", 4 * BITS, 1'b0);
     for (int chain = 0; chain < CHAINS; chain++) begin
       measured[chain] = -1;
-      for (int delay = 1; delay <= ROUNDS && measured[chain] < 0; delay++) begin
+      for (int delay = 1; delay <= ROUNDS + 1 && measured[chain] < 0; delay++) begin
         match = 1'b1;
-        for (int index = 0; index + delay < BITS; index++) begin
-          if (observed[chain][index + delay] !== (pattern[chain][index] ^ delay[0])) match = 1'b0;
+        for (int bit_index = 0; bit_index + delay < BITS; bit_index++) begin
+          if (observed[chain][bit_index + delay] !== (pattern[chain][bit_index] ^ delay[0])) match = 1'b0;
         end
         if (match) measured[chain] = delay;
       end
       if (measured[chain] != LENGTH[chain]) begin
-        $error("shift through: chain %0d has %0d flops and shifts %0d", chain, LENGTH[chain], measured[chain]);
-        errors++;
+        problem($sformatf("shift through: chain %0d has %0d flops and shifts %0d", chain, LENGTH[chain],
+                          measured[chain]));
       end
     end
 
-    // LOAD AND UNLOAD
-    // The shift through leaves the chains loaded, and the unload after a stop reads them back.
-    loaded = pattern;
+    // LOAD
     fill();
-    shift("unload", BITS);
+    shift("load", LOAD_EDGES, 1'b1);
+    check_cells("load", LOAD_EDGES / 4, 1'b1);
+    loaded = pattern;
+
+    // UNLOAD
+    fill();
+    shift("unload", UNLOAD_EDGES, 1'b0);
     for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int index = 0; index < LENGTH[chain]; index++) begin
-        if (observed[chain][index] !== (loaded[chain][BITS - LENGTH[chain] + index] ^ LENGTH[chain][0])) begin
-          $error("unload: chain %0d bit %0d read %b, expected %b", chain, index, observed[chain][index],
-                 loaded[chain][BITS - LENGTH[chain] + index] ^ LENGTH[chain][0]);
-          errors++;
+      for (int bit_index = 0; bit_index < LENGTH[chain] && bit_index < UNLOAD_EDGES / 4; bit_index++) begin
+        index = LOAD_EDGES / 4 - LENGTH[chain] + bit_index;
+        if (index >= 0 && observed[chain][bit_index] !== (loaded[chain][index] ^ OUT_INVERT[chain])) begin
+          problem($sformatf("unload: chain %0d bit %0d read %b, expected %b", chain, bit_index,
+                            observed[chain][bit_index], loaded[chain][index] ^ OUT_INVERT[chain]));
           break;
         end
       end
-      expect_tail("unload", chain);
+      if (UNLOAD_EDGES / 4 < LENGTH[chain]) problem($sformatf("unload: chain %0d is not emptied", chain));
+      expect_tail("unload", chain, UNLOAD_EDGES / 4);
     end
 
     // CAPTURE
@@ -320,13 +535,13 @@ module scan_shift_tb;
     // chain still shifts its full length.
     capture();
     fill();
-    shift("unload after capture", BITS);
+    shift("unload after capture", UNLOAD_EDGES, 1'b0);
     unknown = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int index = 0; index < LENGTH[chain]; index++) begin
-        if ($isunknown(observed[chain][index])) unknown++;
+      for (int bit_index = 0; bit_index < LENGTH[chain]; bit_index++) begin
+        if ($isunknown(observed[chain][bit_index])) unknown++;
       end
-      expect_tail("unload after capture", chain);
+      expect_tail("unload after capture", chain, UNLOAD_EDGES / 4);
     end
 
     // RESULT
@@ -334,6 +549,7 @@ module scan_shift_tb;
       $display("scan shift: chain %2d length %5d shifts %5d groups %0d to %0d", chain, LENGTH[chain],
                measured[chain], FIRST_GROUP[chain], LAST_GROUP[chain]);
     end
+    $display("scan shift: %0d flops and %0d latches checked after the load of %0d edges", FLOPS, LATCHES, LOAD_EDGES);
     $display("scan shift: %0d captured bits unknown", unknown);
     if (errors == 0) $display("scan shift: PASS");
     else $display("scan shift: FAIL: %0d errors", errors);
@@ -352,7 +568,8 @@ def main():
     parser.add_argument("--models", nargs="*", default=[])
     parser.add_argument("--cell-models", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/verilog/stdcell"))
     parser.add_argument("--work", required=True)
-    parser.add_argument("--patch")
+    parser.add_argument("--patch", help="case file that swaps SI connections in a copy of the netlist")
+    parser.add_argument("--chains-patch", help="case file that swaps flops in the chain file as read")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulate", required=True, help="simulator command, given the file list and the top")
     parser.add_argument("--expect-fail", action="store_true")
@@ -360,12 +577,11 @@ def main():
 
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    chains = read_chains(args.chains)
-    if sorted(chains) != list(range(len(chains))):
-        fail(f"{args.chains}: chains are not numbered 0 to {len(chains) - 1}")
-    sources = read_group_sources(args.groups)
-    if sorted(sources) != [0, 1, 2, 3]:
-        fail(f"{args.groups}: groups {sorted(sources)} instead of 0 to 3")
+    for path in (args.netlist, args.chains, args.groups):
+        if not Path(path).is_file():
+            fail(f"cannot read {path}")
+    chains = read_chains(args.chains, args.chains_patch)
+    startup, groups = read_groups(args.groups, chains)
 
     text = Path(args.netlist).read_text()
     netlist = Path(args.netlist).resolve()
@@ -383,8 +599,7 @@ def main():
         fail(f"no model of {', '.join(missing)}")
     (work / "cells.v").write_text(cells)
 
-    rounds = max(sum(cell["kind"] == "flop" for cell in cells_of) for cells_of in chains.values())
-    (work / "scan_shift_tb.sv").write_text(testbench(args.top, read_ports(text, args.top), chains, sources, rounds))
+    (work / "scan_shift_tb.sv").write_text(testbench(args.top, read_ports(text, args.top), chains, startup, groups))
     files = [work / "cells.v", *[Path(model).resolve() for model in args.models], netlist, work / "scan_shift_tb.sv"]
     (work / "files.f").write_text("".join(f"{path}\n" for path in files))
 
@@ -397,9 +612,9 @@ def main():
     detected = any(line.startswith("scan shift: FAIL") for line in lines)
     if args.expect_fail:
         if passed or not detected:
-            print(f"scan shift: the patched netlist was not caught (exit {result.returncode}), see {work}/sim.log")
+            print(f"scan shift: the broken input was not caught (exit {result.returncode}), see {work}/sim.log")
             return 1
-        print("scan shift: the patched netlist failed as it must")
+        print("scan shift: the broken input failed as it must")
         return 0
     if not passed:
         print(f"scan shift: FAIL (exit {result.returncode}), see {work}/sim.log")
