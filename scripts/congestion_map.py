@@ -1,0 +1,261 @@
+import bisect
+import os
+import re
+import sys
+
+import numpy
+import pya
+
+# INPUTS
+def_file = os.environ["CONGESTION_DEF"]
+guide_file = os.environ["CONGESTION_GUIDES"]
+report_file = os.environ["CONGESTION_REPORT"]
+tech_lef = os.environ["CONGESTION_TECH_LEF"]
+macro_lefs = os.environ["CONGESTION_MACRO_LEFS"].split()
+settings_file = os.environ["CONGESTION_SETTINGS"]
+out_file = os.environ["PICTURE_FILE"]
+picture_width = int(os.environ.get("PICTURE_WIDTH", "1000"))
+run = os.environ["PICTURE_RUN"]
+
+# Share of demand to supply, upper bound of each class, and its colour.
+CLASSES = [(0.2, 0xdbe9f6), (0.4, 0xa6cde3), (0.6, 0x74c476), (0.8, 0xf0e442), (0.9, 0xfdae61), (1.0, 0xf46d43),
+           (float("inf"), 0xa50026)]
+
+
+def fail(message):
+    sys.exit(f"congestion map: {message}")
+
+
+# SETTINGS OF THE ROUTE STAGE
+with open(settings_file) as text:
+    settings = text.read()
+layers_match = re.search(r"^set signal_layers (\S+)-(\S+)\s*$", settings, re.M)
+adjustment_match = re.search(r"^set routing_adjustment ([\d.]+)\s*$", settings, re.M)
+if not layers_match or not adjustment_match:
+    fail(f"no signal_layers or routing_adjustment in {settings_file}")
+adjustment = float(adjustment_match.group(1))
+
+# LAYER DIRECTIONS
+directions = {}
+order = []
+layer = None
+with open(tech_lef) as text:
+    for line in text:
+        words = line.split()
+        if len(words) == 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif layer and words[:2] == ["TYPE", "ROUTING"]:
+            order.append(layer)
+        elif layer and words and words[0] == "DIRECTION":
+            directions[layer] = words[1]
+first, last = layers_match.groups()
+if first not in order or last not in order:
+    fail(f"signal layers {first}-{last} are not routing layers of {tech_lef}")
+signal_layers = order[order.index(first):order.index(last) + 1]
+
+# MACRO SIZES
+sizes = {}
+for path in macro_lefs:
+    name = None
+    with open(path) as text:
+        for line in text:
+            words = line.split()
+            if len(words) == 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and words and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+
+# DEF: DIE, GCELLS, TRACKS, MACROS AND KEEP-OUT
+dbu = None
+die = None
+grid = {}
+tracks = {name: [] for name in signal_layers}
+macros = []
+keepout = []
+section = None
+with open(def_file) as text:
+    for line in text:
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "UNITS":
+            dbu = int(words[3])
+        elif words[0] == "DIEAREA":
+            die = [int(words[i]) for i in (2, 3, 6, 7)]
+        elif words[0] == "GCELLGRID":
+            grid[words[1]] = (int(words[2]), int(words[4]), int(words[6]))
+        elif words[0] == "TRACKS" and words[-2] in tracks:
+            layer = words[-2]
+            horizontal = directions[layer] == "HORIZONTAL"
+            if (words[1] == "Y") == horizontal:
+                start, count, step = int(words[2]), int(words[4]), int(words[6])
+                tracks[layer].extend(start + step * index for index in range(count))
+        elif words[0] in ("COMPONENTS", "BLOCKAGES"):
+            section = words[0]
+        elif words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+            if words[1] == "BLOCKAGES":
+                break
+        elif section == "COMPONENTS" and words[0] == "-" and len(words) > 2 and words[2] in sizes:
+            match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
+            width, height = (round(value * dbu) for value in sizes[words[2]])
+            if match.group(3) in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            x, y = int(match.group(1)), int(match.group(2))
+            macros.append((x, y, x + width, y + height))
+        elif section == "BLOCKAGES" and "PLACEMENT" in words:
+            keepout.append([int(value) for value in re.findall(r"-?\d+", line.split("RECT", 1)[1])])
+if dbu is None or die is None or set(grid) != {"X", "Y"}:
+    fail(f"no units, die or GCell grid in {def_file}")
+for layer, positions in tracks.items():
+    if not positions:
+        fail(f"no tracks of {layer} in {def_file}")
+    positions.sort()
+
+# The grid's last GCell runs to the die edge.
+edges = {}
+for axis, low, high in (("X", die[0], die[2]), ("Y", die[1], die[3])):
+    start, count, step = grid[axis]
+    lines = [start + step * index for index in range(count)]
+    edges[axis] = numpy.array([line for line in lines if line < high] + [high])
+columns, rows = len(edges["X"]) - 1, len(edges["Y"]) - 1
+
+# SUPPLY
+# Tracks that cross each GCell in the layer's direction, less the share the route stage held back.
+supply = numpy.zeros((columns, rows))
+for layer in signal_layers:
+    horizontal = directions[layer] == "HORIZONTAL"
+    cuts = edges["Y"] if horizontal else edges["X"]
+    counts = numpy.array([bisect.bisect_left(tracks[layer], high) - bisect.bisect_left(tracks[layer], low)
+                          for low, high in zip(cuts[:-1], cuts[1:])])
+    supply += (counts[numpy.newaxis, :] if horizontal else counts[:, numpy.newaxis]) * (1 - adjustment)
+
+# DEMAND
+# A guide that runs across GCells in its layer's direction takes one track on each GCell border that it crosses, once
+# per net; the border is counted to the GCell west or south of it. Guides within one GCell are pin access and vias,
+# which the supply figure leaves out as well.
+demand = numpy.zeros((columns, rows))
+guides = 0
+horizontal_layers = {name for name in signal_layers if directions[name] == "HORIZONTAL"}
+
+
+def add_net(borders):
+    for layer, i, j in borders:
+        demand[i, j] += 1
+
+
+borders = set()
+with open(guide_file) as text:
+    for line in text:
+        words = line.split()
+        if len(words) == 1 and words[0] not in "()":
+            add_net(borders)
+            borders = set()
+            continue
+        if len(words) != 5 or words[4] not in signal_layers:
+            continue
+        x_low, y_low, x_high, y_high = (int(value) for value in words[:4])
+        i0 = int(numpy.searchsorted(edges["X"], x_low, side="right")) - 1
+        i1 = int(numpy.searchsorted(edges["X"], x_high, side="left"))
+        j0 = int(numpy.searchsorted(edges["Y"], y_low, side="right")) - 1
+        j1 = int(numpy.searchsorted(edges["Y"], y_high, side="left"))
+        guides += 1
+        if words[4] in horizontal_layers:
+            borders.update((words[4], i, j) for i in range(i0, i1 - 1) for j in range(j0, j1))
+        else:
+            borders.update((words[4], i, j) for i in range(i0, i1) for j in range(j0, j1 - 1))
+add_net(borders)
+if not guides:
+    fail(f"no guides on {', '.join(signal_layers)} in {guide_file}")
+share = numpy.divide(demand, supply, out=numpy.zeros_like(demand), where=supply > 0)
+
+# OVERFLOW OF THE GLOBAL ROUTE
+overflow = []
+with open(report_file) as text:
+    for line in text:
+        match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+        if match:
+            overflow.append([float(value) for value in match.groups()])
+        elif line.startswith("violation type") and "congestion" not in line:
+            fail(f"unexpected entry in {report_file}: {line.strip()}")
+
+# LAYOUT
+layout = pya.Layout()
+layout.dbu = 1.0 / dbu
+top = layout.create_cell("congestion")
+styles = []
+
+
+def layer_for(colour, hollow=False, width=1):
+    index = layout.layer(len(styles) + 1, 0)
+    styles.append((index, colour, hollow, width))
+    return index
+
+
+class_layers = [layer_for(colour) for bound, colour in CLASSES]
+macro_layer = layer_for(0x303030, hollow=True, width=2)
+keepout_layer = layer_for(0x0000c0, hollow=True, width=2)
+overflow_layer = layer_for(0x000000, hollow=True, width=1)
+text_layer = layer_for(0x000000)
+
+bounds = [bound for bound, colour in CLASSES]
+class_counts = [0] * len(CLASSES)
+for i in range(columns):
+    for j in range(rows):
+        index = bisect.bisect_left(bounds, share[i, j])
+        class_counts[index] += 1
+        top.shapes(class_layers[index]).insert(pya.Box(int(edges["X"][i]), int(edges["Y"][j]),
+                                                       int(edges["X"][i + 1]), int(edges["Y"][j + 1])))
+for x0, y0, x1, y1 in macros:
+    top.shapes(macro_layer).insert(pya.Box(x0, y0, x1, y1))
+for x0, y0, x1, y1 in keepout:
+    top.shapes(keepout_layer).insert(pya.Box(x0, y0, x1, y1))
+for x0, y0, x1, y1 in overflow:
+    top.shapes(overflow_layer).insert(pya.DBox(x0, y0, x1, y1))
+
+# LEGEND
+x0, y0, x1, y1 = (value / dbu for value in die)
+pitch = 0.05 * (y1 - y0)
+legend_x = x1 + 0.06 * (x1 - x0)
+square = 0.6 * pitch
+labels = []
+low = 0.0
+for (bound, colour), count in zip(CLASSES, class_counts):
+    text = f"{100 * low:.0f}% to {100 * bound:.0f}%" if bound != float("inf") else f"over {100 * low:.0f}%"
+    labels.append(f"{text}  {100.0 * count / (columns * rows):.1f}% of GCells")
+    low = bound
+entries = list(zip(class_layers, labels))
+entries.append((overflow_layer, f"over capacity in global route: {len(overflow)}"))
+entries.append((macro_layer, "SRAM macros"))
+entries.append((keepout_layer, "monitor keep-out with halo"))
+for row, (target, label) in enumerate(entries):
+    y = y1 - (row + 1) * pitch
+    top.shapes(target).insert(pya.DBox(legend_x, y, legend_x + square, y + square))
+    top.shapes(text_layer).insert(pya.DText(label, legend_x + 1.4 * square, y + square / 2))
+notes = [f"run {run}, route stage, {signal_layers[0]} to {signal_layers[-1]}",
+         "global route: tracks taken over tracks there",
+         f"supply less {100 * adjustment:.0f}%, blockages and grid not taken off",
+         f"peak {100 * share.max():.0f}%, {columns} x {rows} GCells"]
+for row, note in enumerate(notes):
+    y = y1 - (len(entries) + 1.5 + row) * pitch
+    top.shapes(text_layer).insert(pya.DText(note, legend_x, y + square / 2))
+
+# PICTURE
+view = pya.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-font", "0")
+view.show_layout(layout, False)
+for index, colour, hollow, width in styles:
+    node = pya.LayerPropertiesNode()
+    node.source = f"{layout.get_info(index).layer}/0@1"
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 1 if hollow else 0
+    node.width = width
+    view.insert_layer(view.end_layers(), node)
+view.max_hier()
+extent = pya.DBox(x0 - 2, y0 - 2, x1 + 0.8 * (x1 - x0), y1 + 2)
+view.zoom_box(extent)
+view.save_image(out_file, picture_width, int(picture_width * extent.height() / extent.width()))
+print(f"congestion map: {guides} guides, peak {100 * share.max():.0f}%, {len(overflow)} GCells over capacity, {out_file}")
