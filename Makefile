@@ -72,8 +72,9 @@ EARLY_INPUT = $(if $(wildcard $(PLACE_DEF)),$(PLACE_DEF),$(BUILD)/synth.v)
 early: $(BUILD)/synth.v
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j $(THREADS)
 
-# The project's own checks run also where the sign-off command fails, and then the target fails.
-signoff: final power-sources
+# The hand-off views are built before the run, which compares the committed ones with them. The project's own
+# checks run also where the sign-off command fails, and then the target fails.
+signoff: final power-sources handoff
 	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
@@ -81,7 +82,8 @@ signoff: final power-sources
 # PROJECT CHECKS
 # The targets that sign-off does not measure, each with the broken input that it must fail on.
 PROJECT_CHECKS := floorplan-check floorplan-check-broken hold-share hold-share-broken scan-check \
-	reset-x reset-x-netlist reset-x-broken ir-loads ir-loads-broken vt-share vt-share-broken
+	reset-x reset-x-netlist reset-x-broken ir-loads ir-loads-broken vt-share vt-share-broken \
+	handoff-check handoff-check-broken
 
 project-checks:
 	$(MAKE) $(PROJECT_CHECKS)

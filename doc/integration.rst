@@ -113,18 +113,58 @@ Scan
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed block.
+``make handoff`` builds every view from the routed database into ``build/fmr/handoff/``. The text views are also
+committed in ``views/``, and sign-off checks that they equal the ones just built. After a change of the layout or the
+constraints, ``make handoff-views`` copies the new ones there.
 
-=====================  ==========================================================================
-view                   notes
-=====================  ==========================================================================
-GDS                    merged with the kit's cells, with the register-file macros left empty as the kit has no layout for them
-LEF                    outline, pins on M4 and M6, obstructions, with M1 to M4 open over the keep-out for the monitor
-Liberty                one file per sign-off corner, from the routed block's timing
-netlist                scan-inserted, with the chains stitched
-SPEF                   extracted from the routed block
-SDC                    one file per mode (``func``, ``shift``, ``capture``)
-chain and group files  as above
-=====================  ==========================================================================
+========================================================  =======  ======================================================================
+file                                                      view     contents
+========================================================  =======  ======================================================================
+``fmr.gds``                                               GDS      the merged layout that sign-off's DRC and LVS judge, with the register-file macros left empty as the kit has no layout for them
+``fmr.lef``                                               LEF      outline, each signal pin on its layer and edge, ``VDD`` and ``VSS`` on the M8 and M9 straps where the bumps land, and obstructions on M1 to M7, with M1 to M4 open over the monitor's keep-out
+``fmr_ss.lib``, ``fmr_tt.lib``, ``fmr_ff.lib``            Liberty  timing model of the routed block at each sign-off corner, all three modes in one file
+``fmr.v``                                                 netlist  the scan-inserted netlist written with the routed database, chains stitched and lockup latches in
+``fmr.spef``                                              SPEF     parasitics of the routed block
+``fmr_func.sdc``, ``fmr_shift.sdc``, ``fmr_capture.sdc``  SDC      constraints of each mode, flat
+``fmr_chains.*``, ``fmr_groups.*``                        scan     chain and group files, as above
+========================================================  =======  ======================================================================
+
+The kit has one set of extraction rules, which sign-off uses at the slow, typical and fast corners alike, so there is
+one SPEF for all three.
+
+The SDC files are the mode constraints as the chip reads them. Each constraint is one command with its objects by
+name, the common part is written into every file, and the reference register of each port budget is resolved on the
+routed clock tree. Every exception keeps its reason as the comment above it. The inputs' driving cell is left out,
+because the chip's own drivers take its place. The clocks are propagated.
+
+Each Liberty file is written with only its corner's libraries loaded, from the three hand-off SDC files and the
+routed parasitics. It holds the arcs of all three modes, each tagged with its mode by the cell's ``mode_definition``
+(``fmr_mode``: ``func``, ``shift`` and ``capture``, told apart by ``test_mode`` and ``scan_en``). A timer that
+ignores Liberty modes applies all the arcs at once, which is pessimistic. We did not merge the modes into one SDC,
+because the shift mode's bounds on the held functional inputs would then also relax their functional paths. Note the
+following when using the models:
+
+* Functional arcs stand against ``clk``. The group clocks are generated inside the block, so the shift and capture
+  arcs stand against ``test_clk``. The mode's SDC gives the edges of ``test_clk`` that make each group clock.
+* The models carry the block's derates in their setup and hold checks but not in their delay arcs, which take the
+  chip's own derates.
+* Exceptions with ``-to`` are left out of the models. The hold check from ``rst_n`` in capture mode is therefore
+  tighter than in the block.
+* Where an arc has two timing groups, the one with an ``sdf_cond`` holds the early times.
+
+``make handoff-check`` loads the views on their own and holds them against the routed block:
+
+* The netlist has the same SHA-256 sum as the one written with the routed database.
+* The LEF has the block's outline, every port with its direction on M4 or M6 at the west or east edge, ``VDD``
+  and ``VSS`` on M8 and M9, M5 to M7 obstructed over the whole block, and M1 to M4 over all of it but the keep-out,
+  whose box is read from the routed database.
+* Each Liberty file loads with cell ``fmr`` and every port.
+* At SS the block is instantiated from its model and timed under the functional SDC, with every port budget set to
+  zero at the port. Each port's worst setup and hold slack must come within 10 ps (1% of the ``clk`` period) of the
+  same run on the routed database. Ports under an exception or budgeted against ``test_clk`` (``rst_n``,
+  ``test_rst_n``, ``test_phase``) are left out, and the check lists them.
+
+``make handoff-check-broken`` runs the check on a copy whose SS Liberty has every table value of ``req0_tvalid`` set
+to 900 ps (``tests/cases/handoff_broken_arc.sed``), and passes only if the check fails on that port.
 
 The block is not signed off yet.

@@ -109,3 +109,24 @@ names = [
     "ack3_tdata[24]", "ack3_tdata[25]", "ack3_tdata[26]", "ack3_tdata[27]", "ack3_tdata[28]", "ack3_tdata[29]", "ack3_tdata[30]", "ack3_tdata[31]", "ack3_tdata[32]", "ack3_tdata[33]", "ack3_tdata[34]", "ack3_tdata[35]", "ack3_tdata[36]", "ack3_tdata[37]", "ack3_tdata[38]", "ack3_tdata[39]", "ack3_tdata[40]", "ack3_tdata[41]", "ack3_tdata[42]", "ack3_tdata[43]", "ack3_tdata[44]", "ack3_tdata[45]", "ack3_tdata[46]", "ack3_tdata[47]", "ack3_tdata[48]", "ack3_tdata[49]", "ack3_tdata[50]", "ack3_tdata[51]", "ack3_tdata[52]", "ack3_tdata[53]", "ack3_tdata[54]", "ack3_tdata[55]", "ack3_tdata[56]", "ack3_tdata[57]", "ack3_tdata[58]", "ack3_tdata[59]", "ack3_tdata[60]", "ack3_tdata[61]", "ack3_tdata[62]", "ack3_tdata[63]",
 ]
 reason = "request bits 127:92 and ack bits 63:24 are outside the formats, which the interface specification says are ignored"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/fmr.lef"
+built = "build/fmr/handoff/fmr.lef"
+
+[[rebuilt]]
+committed = "views/fmr_*.lib"
+built = "build/fmr/handoff/fmr_*.lib"
+
+[[rebuilt]]
+committed = "views/fmr_*.sdc"
+built = "build/fmr/handoff/fmr_*.sdc"
+
+[[rebuilt]]
+committed = "views/fmr_chains.txt"
+built = "build/fmr/handoff/fmr_chains.txt"
+
+[[rebuilt]]
+committed = "views/fmr_groups.txt"
+built = "build/fmr/handoff/fmr_groups.txt"
