@@ -121,6 +121,51 @@ proc solve {load scene powers scales cells sram} {
     }
 }
 
+# Activities of a slot in which the given groups shift, and the SRAM power of the slot in watts. Half of the
+# flops of each group switch at its edge and its tree pulses once, and the registers of test_clk switch alike at each
+# of its edges. The SRAMs neither read nor write. Those on a shifting group's tree take the full-rate figure times one
+# edge in a slot against one a clk period, and the others take their leakage.
+proc shift_slot {groups scene} {
+    global outputs gate_group macro_names macro_group macro_outputs group_source sram_full_rate slot period \
+        toggle_share
+    foreach clock [get_clocks -quiet slot_*] {
+        delete_clock $clock
+    }
+    foreach group $groups {
+        create_clock -name slot_$group -period $slot [get_pins [dict get $group_source $group]]
+        set_propagated_clock [get_clocks slot_$group]
+    }
+    dict for {clock pins} $outputs {
+        if {$clock in $groups} {
+            set_power_activity -pins $pins -activity $toggle_share -clock slot_$clock
+        } elseif {$clock eq "test_clk"} {
+            set_power_activity -pins $pins -activity $toggle_share -clock test_clk
+        } else {
+            set_power_activity -pins $pins -activity 0
+        }
+    }
+    set_power_activity -pins $macro_outputs -activity 0
+    dict for {name clock} $gate_group {
+        set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+        if {$clock in $groups} {
+            set_power_activity -pins $pin -activity 2 -clock slot_$clock
+        } else {
+            set_power_activity -pins $pin -activity 0
+        }
+    }
+    set scene_object [sta::find_scene $scene]
+    set sram_power [dict create]
+    dict for {name master} $macro_names {
+        if {[dict get $macro_group $name] in $groups} {
+            dict set sram_power $name [expr {[dict get $sram_full_rate $master] * $period / $slot}]
+        } else {
+            lassign [sta::instance_power [get_cells $name] $scene_object] internal switching leakage
+            dict set sram_power $name $leakage
+        }
+    }
+    return $sram_power
+}
+
 # A command that stops with an error fails the check too.
 try {
     set directory [file normalize [setting IR_LOADS_DIR $results/ir]]
@@ -221,6 +266,7 @@ try {
     }
     set flop_group [dict create]
     set group_source [dict create]
+    set group_clock [dict create]
     set channel [open $groups_file]
     set number 0
     while {[gets $channel line] >= 0} {
@@ -234,6 +280,7 @@ try {
         lassign $line group shift_clock capture_clock chain instance source
         dict set flop_group $instance $group
         dict lappend group_source $group $source
+        dict set group_clock $group $shift_clock
     }
     close $channel
     foreach group {0 1 2 3} {
@@ -447,45 +494,16 @@ try {
     }] {, }]."
 
     # GROUP LOADS
-    # Half of the group's flops switch at its edge and its tree pulses once, both per slot, and the registers of
-    # test_clk switch alike at each of its edges. The SRAMs neither read nor write. Those on the group's tree take
-    # the full-rate figure times one edge in a slot against one a clk period; the others take their leakage.
+    # Each group is solved in its own slot. The slot with all four groups and the slot with none are only for the
+    # schedule table.
     set macro_outputs [get_pins -of_objects $macros -filter "direction == output"]
     set shift_rows {}
+    set schedule {}
     foreach scene {tt ss} {
-        set scene_object [sta::find_scene $scene]
         set worst ""
         foreach group {0 1 2 3} {
-            create_clock -name slot_$group -period $slot [get_pins [dict get $group_source $group]]
-            set_propagated_clock [get_clocks slot_$group]
-            dict for {clock pins} $outputs {
-                if {$clock eq $group} {
-                    set_power_activity -pins $pins -activity $toggle_share -clock slot_$group
-                } elseif {$clock eq "test_clk"} {
-                    set_power_activity -pins $pins -activity $toggle_share -clock test_clk
-                } else {
-                    set_power_activity -pins $pins -activity 0
-                }
-            }
-            set_power_activity -pins $macro_outputs -activity 0
-            dict for {name clock} $gate_group {
-                set pin [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-                if {$clock eq $group} {
-                    set_power_activity -pins $pin -activity 2 -clock slot_$group
-                } else {
-                    set_power_activity -pins $pin -activity 0
-                }
-            }
-            set sram_power [dict create]
-            dict for {name master} $macro_names {
-                if {[dict get $macro_group $name] eq $group} {
-                    dict set sram_power $name [expr {[dict get $sram_full_rate $master] * $period / $slot}]
-                } else {
-                    lassign [sta::instance_power [get_cells $name] $scene_object] internal switching leakage
-                    dict set sram_power $name $leakage
-                }
-            }
-            lassign [cell_powers $scene $sram_power] cells sram powers
+            lassign [cell_powers $scene [shift_slot [list $group] $scene]] cells sram powers
+            lappend schedule [list $scene $group $cells $sram]
             set before [llength $rows]
             solve shift$group $scene $powers [list $judged_scale] $cells $sram
             set percent [tcl::mathfunc::max {*}[lmap row [lrange $rows $before end] {dict get $row percent}]]
@@ -494,7 +512,10 @@ try {
             if {$worst eq "" || $percent > [lindex $worst 1]} {
                 set worst [list $group $percent $cells $sram $powers]
             }
-            delete_clock slot_$group
+        }
+        foreach {label groups} {all {0 1 2 3} none {}} {
+            lassign [cell_powers $scene [shift_slot $groups $scene]] cells sram
+            lappend schedule [list $scene $label $cells $sram]
         }
 
         # The worst group is solved again at every scale for the table.
@@ -574,6 +595,78 @@ try {
         %d rows over" $verdict [dict get $worst load] [dict get $worst scene] [dict get $worst net] \
         [expr {1e3 * [dict get $worst drop]}] [dict get $worst percent] [dict get $worst volts] $judged_scale \
         [expr {100 * $drop_limit}] $failed]
+
+    # SHIFT SCHEDULE
+    # Power and energy of each slot at 1.0 times, as an RST table a corner.
+    set flop_count [dict create]
+    foreach group [dict values $flop_group] {
+        dict incr flop_count $group
+    }
+    set schedule_lines [list ".. Generated by scripts/ir_loads.tcl (make ir-loads) from $results/final/final.odb." ""]
+    foreach scene {tt ss} {
+        set table [list [list group clock "slot (ns)" "scan flops" "toggles per slot" "power in slot (mW)" \
+            "SRAM (mW)" "energy per slot (pJ)"]]
+        set energy [dict create]
+        foreach entry $schedule {
+            lassign $entry row_scene label cells sram
+            if {$row_scene ne $scene} {
+                continue
+            }
+            set clock ""
+            set start ""
+            switch -- $label {
+                all {
+                    set groups {0 1 2 3}
+                    set name "all four in one slot"
+                }
+                none {
+                    set groups {}
+                    set name "none (idle slot)"
+                }
+                default {
+                    set groups [list $label]
+                    set name $label
+                    set clock [dict get $group_clock $label]
+                    set start [format %.1f [expr {$label * $slot / 1000.0}]]
+                }
+            }
+            set flops 0
+            set toggles 0.0
+            foreach group $groups {
+                incr flops [dict get $flop_count $group]
+                set toggles [expr {$toggles + $toggle_share * [dict get $register_count $group]}]
+            }
+            dict set energy $label [expr {($cells + $sram) * $slot}]
+            lappend table [list $name $clock $start [regsub -all {\d(?=(\d{3})+$)} $flops {&,}] \
+                [regsub -all {\d(?=(\d{3})+$)} [expr {round($toggles)}] {&,}] \
+                [format %.2f [expr {1e3 * ($cells + $sram)}]] [format %.2f [expr {1e3 * $sram}]] \
+                [format %.1f [dict get $energy $label]]]
+        }
+        set widths [lmap column [lindex $table 0] {string length $column}]
+        foreach line $table {
+            set widths [lmap width $widths field $line {expr {max($width, [string length $field])}}]
+        }
+        set rule [join [lmap width $widths {string repeat = $width}] "  "]
+        set lines_of_table [lmap line $table {
+            string trimright [join [lmap width $widths field $line {format %-${width}s $field}] "  "]
+        }]
+        lappend schedule_lines [format "Shift slots at %s (%.2f V), 1.0 times, leakage included:" \
+            [string toupper $scene] [dict get $corner_volts $scene]] "" $rule [lindex $lines_of_table 0] $rule \
+            {*}[lrange $lines_of_table 1 end]
+        set turns [expr {[dict get $energy 0] + [dict get $energy 1] + [dict get $energy 2] + [dict get $energy 3]}]
+        set together [expr {[dict get $energy all] + 3 * [dict get $energy none]}]
+        lappend schedule_lines $rule "" [format "Round of %.1f ns at %s: %.1f pJ with the groups in turn, %.1f pJ\
+            with all four in one slot and three slots idle, %.2f mW on average." [expr {4 * $slot / 1000.0}] \
+            [string toupper $scene] $turns $together [expr {$turns / (4 * $slot) * 1e3}]] ""
+    }
+    lappend schedule_lines [format "Toggles are half of the registers on each shifting tree: %s. The %d registers on\
+        test_clk switch alike in every slot, the idle one included. The SRAM power holds the leakage of the SRAMs that\
+        do not shift." [join [lmap group {0 1 2 3} {
+            string cat "group $group " [dict get $register_count $group]
+        }] {, }] [expr {[dict exists $register_count test_clk] ? [dict get $register_count test_clk] : 0}]]
+    set channel [open $directory/shift_schedule.rst w]
+    puts $channel [join $schedule_lines \n]
+    close $channel
 
     # Maps are drawn from the worst corner's voltage files of each load at the judged scale.
     set channel [open $directory/maps.txt w]
