@@ -6,6 +6,10 @@ import sys
 import numpy
 import pya
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_layout import placed_size, read_def, read_lef_macros
+from picture_view import Picture
+
 # INPUTS
 def_file = os.environ["CONGESTION_DEF"]
 guide_file = os.environ["CONGESTION_GUIDES"]
@@ -53,64 +57,30 @@ if first not in order or last not in order:
     fail(f"signal layers {first}-{last} are not routing layers of {tech_lef}")
 signal_layers = order[order.index(first):order.index(last) + 1]
 
-# MACRO SIZES
-sizes = {}
-for path in macro_lefs:
-    name = None
-    with open(path) as text:
-        for line in text:
-            words = line.split()
-            if len(words) == 2 and words[0] == "MACRO":
-                name = words[1]
-            elif name and words and words[0] == "SIZE":
-                sizes[name] = (float(words[1]), float(words[3]))
-
 # DEF: DIE, GCELLS, TRACKS, MACROS AND KEEP-OUT
-dbu = None
-die = None
-grid = {}
-tracks = {name: [] for name in signal_layers}
-macros = []
-keepout = []
-section = None
-with open(def_file) as text:
-    for line in text:
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "UNITS":
-            dbu = int(words[3])
-        elif words[0] == "DIEAREA":
-            die = [int(words[i]) for i in (2, 3, 6, 7)]
-        elif words[0] == "GCELLGRID":
-            grid[words[1]] = (int(words[2]), int(words[4]), int(words[6]))
-        elif words[0] == "TRACKS" and words[-2] in tracks:
-            layer = words[-2]
-            horizontal = directions[layer] == "HORIZONTAL"
-            if (words[1] == "Y") == horizontal:
-                start, count, step = int(words[2]), int(words[4]), int(words[6])
-                tracks[layer].extend(start + step * index for index in range(count))
-        elif words[0] in ("COMPONENTS", "BLOCKAGES"):
-            section = words[0]
-        elif words[0] == "END" and len(words) > 1 and words[1] == section:
-            section = None
-            if words[1] == "BLOCKAGES":
-                break
-        elif section == "COMPONENTS" and words[0] == "-" and len(words) > 2 and words[2] in sizes:
-            match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
-            width, height = (round(value * dbu) for value in sizes[words[2]])
-            if match.group(3) in ("W", "E", "FW", "FE"):
-                width, height = height, width
-            x, y = int(match.group(1)), int(match.group(2))
-            macros.append((x, y, x + width, y + height))
-        elif section == "BLOCKAGES" and "PLACEMENT" in words:
-            keepout.append([int(value) for value in re.findall(r"-?\d+", line.split("RECT", 1)[1])])
+sizes = {name: macro["size"] for name, macro in read_lef_macros(macro_lefs).items() if macro["size"]}
+design = read_def(def_file, ["COMPONENTS", "BLOCKAGES"])
+dbu = design["dbu"]
+die = design["die"]
+grid = design["grid"]
 if dbu is None or die is None or set(grid) != {"X", "Y"}:
     fail(f"no units, die or GCell grid in {def_file}")
+tracks = {name: [] for name in signal_layers}
+for axis, start, count, step, layer in design["tracks"]:
+    if layer in tracks and (axis == "Y") == (directions[layer] == "HORIZONTAL"):
+        tracks[layer].extend(start + step * index for index in range(count))
 for layer, positions in tracks.items():
     if not positions:
         fail(f"no tracks of {layer} in {def_file}")
     positions.sort()
+macros = []
+for component in design["components"]:
+    if component["master"] in sizes:
+        if component["x"] is None:
+            fail(f"macro {component['name']} is not placed")
+        width, height = placed_size([round(value * dbu) for value in sizes[component["master"]]], component["orient"])
+        macros.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
+keepout = [box for kind, box in design["blockages"] if kind == "placement"]
 
 # The grid's last GCell runs to the die edge.
 edges = {}
@@ -180,23 +150,12 @@ with open(report_file) as text:
             fail(f"unexpected entry in {report_file}: {line.strip()}")
 
 # LAYOUT
-layout = pya.Layout()
-layout.dbu = 1.0 / dbu
-top = layout.create_cell("congestion")
-styles = []
-
-
-def layer_for(colour, hollow=False, width=1):
-    index = layout.layer(len(styles) + 1, 0)
-    styles.append((index, colour, hollow, width))
-    return index
-
-
-class_layers = [layer_for(colour) for bound, colour in CLASSES]
-macro_layer = layer_for(0x303030, hollow=True, width=2)
-keepout_layer = layer_for(0x0000c0, hollow=True, width=2)
-overflow_layer = layer_for(0x000000, hollow=True, width=1)
-text_layer = layer_for(0x000000)
+picture = Picture("congestion", 1.0 / dbu, [value / dbu for value in die])
+class_layers = [picture.layer(colour) for bound, colour in CLASSES]
+macro_layer = picture.layer(0x303030, dither=1, width=2)
+keepout_layer = picture.layer(0x0000c0, dither=1, width=2)
+overflow_layer = picture.layer(0x000000, dither=1)
+text_layer = picture.layer(0x000000)
 
 bounds = [bound for bound, colour in CLASSES]
 class_counts = [0] * len(CLASSES)
@@ -204,58 +163,30 @@ for i in range(columns):
     for j in range(rows):
         index = bisect.bisect_left(bounds, share[i, j])
         class_counts[index] += 1
-        top.shapes(class_layers[index]).insert(pya.Box(int(edges["X"][i]), int(edges["Y"][j]),
-                                                       int(edges["X"][i + 1]), int(edges["Y"][j + 1])))
+        picture.insert(class_layers[index], pya.Box(int(edges["X"][i]), int(edges["Y"][j]),
+                                                    int(edges["X"][i + 1]), int(edges["Y"][j + 1])))
 for x0, y0, x1, y1 in macros:
-    top.shapes(macro_layer).insert(pya.Box(x0, y0, x1, y1))
+    picture.insert(macro_layer, pya.Box(x0, y0, x1, y1))
 for x0, y0, x1, y1 in keepout:
-    top.shapes(keepout_layer).insert(pya.Box(x0, y0, x1, y1))
+    picture.insert(keepout_layer, pya.Box(x0, y0, x1, y1))
 for x0, y0, x1, y1 in overflow:
-    top.shapes(overflow_layer).insert(pya.DBox(x0, y0, x1, y1))
+    picture.insert(overflow_layer, pya.DBox(x0, y0, x1, y1))
 
 # LEGEND
-x0, y0, x1, y1 = (value / dbu for value in die)
-pitch = 0.05 * (y1 - y0)
-legend_x = x1 + 0.06 * (x1 - x0)
-square = 0.6 * pitch
 labels = []
 low = 0.0
 for (bound, colour), count in zip(CLASSES, class_counts):
     text = f"{100 * low:.0f}% to {100 * bound:.0f}%" if bound != float("inf") else f"over {100 * low:.0f}%"
     labels.append(f"{text}  {100.0 * count / (columns * rows):.1f}% of GCells")
     low = bound
-entries = list(zip(class_layers, labels))
-entries.append((overflow_layer, f"over capacity in global route: {len(overflow)}"))
-entries.append((macro_layer, "SRAM macros"))
-entries.append((keepout_layer, "monitor keep-out with halo"))
-for row, (target, label) in enumerate(entries):
-    y = y1 - (row + 1) * pitch
-    top.shapes(target).insert(pya.DBox(legend_x, y, legend_x + square, y + square))
-    top.shapes(text_layer).insert(pya.DText(label, legend_x + 1.4 * square, y + square / 2))
+entries = [([target], label) for target, label in zip(class_layers, labels)]
+entries.append(([overflow_layer], f"over capacity in global route: {len(overflow)}"))
+entries.append(([macro_layer], "SRAM macros"))
+entries.append(([keepout_layer], "monitor keep-out with halo"))
 notes = [f"run {run}, route stage, {signal_layers[0]} to {signal_layers[-1]}",
          "global route: tracks taken over tracks there",
          f"supply less {100 * adjustment:.0f}%, blockages and grid not taken off",
          f"peak {100 * share.max():.0f}%, {columns} x {rows} GCells"]
-for row, note in enumerate(notes):
-    y = y1 - (len(entries) + 1.5 + row) * pitch
-    top.shapes(text_layer).insert(pya.DText(note, legend_x, y + square / 2))
-
-# PICTURE
-view = pya.LayoutView()
-view.set_config("background-color", "#ffffff")
-view.set_config("grid-visible", "false")
-view.set_config("text-font", "0")
-view.show_layout(layout, False)
-for index, colour, hollow, width in styles:
-    node = pya.LayerPropertiesNode()
-    node.source = f"{layout.get_info(index).layer}/0@1"
-    node.fill_color = colour
-    node.frame_color = colour
-    node.dither_pattern = 1 if hollow else 0
-    node.width = width
-    view.insert_layer(view.end_layers(), node)
-view.max_hier()
-extent = pya.DBox(x0 - 2, y0 - 2, x1 + 0.8 * (x1 - x0), y1 + 2)
-view.zoom_box(extent)
-view.save_image(out_file, picture_width, int(picture_width * extent.height() / extent.width()))
+picture.legend(entries, notes, text_layer)
+picture.save(out_file, picture_width, 0.8)
 print(f"congestion map: {guides} guides, peak {100 * share.max():.0f}%, {len(overflow)} GCells over capacity, {out_file}")

@@ -5,6 +5,8 @@ import re
 import sys
 import textwrap
 
+from def_layout import placed_size, read_def, read_lef_macros
+
 ORIENTATIONS = {"N": "R0", "FN": "MY", "S": "R180", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 
 
@@ -14,37 +16,6 @@ def fail(message):
 
 def microns(value, dbu):
     return int(value) / dbu
-
-
-def read_lef_macros(paths):
-    macros = {}
-    for path in paths:
-        name = None
-        pin = None
-        use = None
-        with open(path) as lef:
-            for line in lef:
-                words = line.split()
-                if not words:
-                    continue
-                if words[0] == "MACRO" and len(words) == 2:
-                    name = words[1]
-                    macros[name] = {"size": None, "pin_x": []}
-                elif name and words[0] == "SIZE":
-                    macros[name]["size"] = (float(words[1]), float(words[3]))
-                elif name and words[0] == "PIN":
-                    pin = words[1]
-                    use = None
-                elif pin and words[0] == "USE":
-                    use = words[1].rstrip(";")
-                elif pin and words[0] == "RECT" and use not in ("POWER", "GROUND"):
-                    macros[name]["pin_x"].append((float(words[1]) + float(words[3])) / 2)
-                elif pin and words[0] == "END" and len(words) > 1 and words[1] == pin:
-                    pin = None
-    for name, macro in macros.items():
-        if macro["size"] is None or not macro["pin_x"]:
-            fail(f"no size or no signal pins for {name} in the LEFs")
-    return macros
 
 
 def read_settings(path):
@@ -61,66 +32,25 @@ def read_settings(path):
 
 
 # DEF SECTIONS
-def read_def(path, macro_names):
-    design = {"die": None, "dbu": None, "macros": [], "pins": [], "blockages": [], "straps": [], "rails": []}
-    section = None
-    net = None
-    pin = None
-    shape_pattern = re.compile(r"(?:\+ ROUTED|NEW) (\w+) (\d+) \+ SHAPE (\w+) \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)")
-    with open(path) as text:
-        for line in text:
-            words = line.split()
-            if not words:
-                continue
-            if section is None:
-                if words[0] == "UNITS":
-                    design["dbu"] = int(words[3])
-                elif words[0] == "DIEAREA":
-                    design["die"] = [int(words[i]) for i in (2, 3, 6, 7)]
-                elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS"):
-                    section = words[0]
-                continue
-            if words[0] == "END" and len(words) > 1 and words[1] == section:
-                section = None
-                continue
-            if section == "COMPONENTS":
-                if len(words) > 2 and words[2] in macro_names:
-                    match = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)", line)
-                    halo = re.search(r"\+ HALO (\d+) (\d+) (\d+) (\d+)", line)
-                    if not match:
-                        fail(f"macro {words[1]} is not placed")
-                    design["macros"].append({"name": words[1], "master": words[2], "x": int(match.group(1)),
-                                             "y": int(match.group(2)), "orient": match.group(3),
-                                             "halo": [int(value) for value in halo.groups()] if halo else [0] * 4})
-            elif section == "PINS":
-                if words[0] == "-":
-                    pin = {"name": words[1], "layer": None, "x": None, "y": None,
-                           "power": "SPECIAL" in words}
-                    design["pins"].append(pin)
-                elif words[:2] == ["+", "LAYER"] and pin["layer"] is None:
-                    pin["layer"] = words[2]
-                elif words[:2] == ["+", "PLACED"] or words[:2] == ["+", "FIXED"]:
-                    pin["x"], pin["y"] = int(words[3]), int(words[4])
-            elif section == "BLOCKAGES":
-                match = re.search(r"- (LAYER (\w+)|PLACEMENT).*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-                if match:
-                    kind = match.group(2) or "placement"
-                    design["blockages"].append((kind, [int(match.group(i)) for i in range(3, 7)]))
-            elif section == "SPECIALNETS":
-                if words[0] == "-":
-                    net = words[1]
-                match = shape_pattern.search(line)
-                if match and int(match.group(2)) > 0 and match.group(3) in ("STRIPE", "FOLLOWPIN"):
-                    layer, width, shape, x0, y0, x1, y1 = match.groups()
-                    x1 = x0 if x1 == "*" else x1
-                    y1 = y0 if y1 == "*" else y1
-                    if x0 == x1:
-                        entry = (net, layer, "vertical", int(width), int(x0), abs(int(y1) - int(y0)))
-                    elif y0 == y1:
-                        entry = (net, layer, "horizontal", int(width), int(y0), abs(int(x1) - int(x0)))
-                    else:
-                        fail(f"diagonal supply shape on {layer}: {line.strip()}")
-                    design["rails" if shape == "FOLLOWPIN" else "straps"].append(entry)
+# Supply wires are split into rails and straps, each as (net, layer, direction, width, centre, length).
+def read_design(path, macro_names):
+    design = read_def(path, ["COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS"])
+    design["macros"] = [component for component in design["components"] if component["master"] in macro_names]
+    for macro in design["macros"]:
+        if macro["x"] is None:
+            fail(f"macro {macro['name']} is not placed")
+    design["rails"] = []
+    design["straps"] = []
+    for net, layer, width, shape, x0, y0, x1, y1 in design["special_wires"]:
+        if width <= 0 or shape not in ("STRIPE", "FOLLOWPIN"):
+            continue
+        if x0 == x1:
+            entry = (net, layer, "vertical", width, x0, abs(y1 - y0))
+        elif y0 == y1:
+            entry = (net, layer, "horizontal", width, y0, abs(x1 - x0))
+        else:
+            fail(f"diagonal supply shape on {layer}: {net} ( {x0} {y0} ) ( {x1} {y1} )")
+        design["rails" if shape == "FOLLOWPIN" else "straps"].append(entry)
     for key in ("die", "dbu"):
         if design[key] is None:
             fail(f"no {key} in {path}")
@@ -152,8 +82,11 @@ def main():
     arguments = parser.parse_args()
 
     lef = read_lef_macros(arguments.lef)
+    for name, macro in lef.items():
+        if macro["size"] is None or not macro["pin_x"]:
+            fail(f"no size or no signal pins for {name} in the LEFs")
     settings = read_settings(arguments.settings)
-    design = read_def(arguments.def_file, set(lef))
+    design = read_design(arguments.def_file, set(lef))
     dbu = design["dbu"]
     um = lambda value: microns(value, dbu)
     die_x0, die_y0, die_x1, die_y1 = design["die"]
@@ -168,7 +101,7 @@ def main():
         ["area", f"{width * height:,.0f} um2"],
         ["height / width", f"{height / width:.3f}"],
         ["macros", f"{len(design['macros'])}"],
-        ["signal pins", f"{sum(1 for pin in design['pins'] if not pin['power'])}"],
+        ["signal pins", f"{sum(1 for pin in design['pins'] if not pin['special'])}"],
     ]))
     out.append("")
 
@@ -200,10 +133,8 @@ def main():
     rows = []
     for macro in design["macros"]:
         master = lef[macro["master"]]
-        size_x, size_y = master["size"]
         orient = macro["orient"]
-        if orient in ("W", "E", "FW", "FE"):
-            size_x, size_y = size_y, size_x
+        size_x, size_y = placed_size(master["size"], orient)
         x0, y0 = um(macro["x"]), um(macro["y"])
         pin_west = sum(master["pin_x"]) / len(master["pin_x"]) < master["size"][0] / 2
         if orient in ("FN", "S"):
@@ -240,11 +171,11 @@ def main():
     # PINS
     groups = collections.OrderedDict()
     for pin in design["pins"]:
-        if pin["power"]:
+        if pin["special"]:
             continue
-        if pin["x"] is None:
+        if not pin["points"]:
             fail(f"pin {pin['name']} is not placed")
-        x, y = um(pin["x"]), um(pin["y"])
+        x, y = (um(value) for value in pin["points"][-1])
         edges = {"west": x - um(die_x0), "east": um(die_x1) - x, "south": y - um(die_y0), "north": um(die_y1) - y}
         edge = min(edges, key=edges.get)
         match = re.match(r"(req|cpl|egr|ack)(\d)_", pin["name"])

@@ -109,36 +109,24 @@ proc object_word {word} {
             return ""
         }
     }
+    set queries {
+        Port {get_ports get_full_name} Pin {get_pins get_full_name} Clock {get_clocks get_name}
+        LibertyCell {get_lib_cells get_name} Instance {get_cells get_full_name} Net {get_nets get_full_name}
+    }
+    if {![dict exists $queries $type]} {
+        error "no SDC query for objects of type $type"
+    }
+    lassign [dict get $queries $type] query name_command
+    set names [lmap object $word { $name_command $object }]
     switch $type {
         Port {
-            set query get_ports
-            set names [port_patterns [lmap object $word { get_full_name $object }]]
-        }
-        Pin {
-            set query get_pins
-            set names [lsort -dictionary -unique [lmap object $word { get_full_name $object }]]
-        }
-        Clock {
-            set query get_clocks
-            set names [lsort -dictionary -unique [lmap object $word { get_name $object }]]
+            set names [port_patterns $names]
         }
         LibertyCell {
-            set query get_lib_cells
-            set names [lsort -dictionary -unique [lmap object $word { string cat */ [get_name $object] }]]
-        }
-        Instance {
-            set query get_cells
-            set names [lsort -dictionary -unique [lmap object $word { get_full_name $object }]]
-        }
-        Net {
-            set query get_nets
-            set names [lsort -dictionary -unique [lmap object $word { get_full_name $object }]]
-        }
-        default {
-            error "no SDC query for objects of type $type"
+            set names [lmap name $names { string cat */ $name }]
         }
     }
-    return "\[$query [name_list $names]\]"
+    return "\[$query [name_list [lsort -dictionary -unique $names]]\]"
 }
 
 # Names go bare or in one pair of braces, wrapped at about 100 columns.
