@@ -45,7 +45,7 @@ run_synth = rm -rf $(4)/rtl && mkdir -p $(4)/rtl && cp $(2) $(4)/rtl/ && \
 	$(SYNTH_TOOL) --run-record $(4)/synth.run.json tools/synth.tcl > $(4)/synth.log 2>&1 || \
 	{ grep -v '^Warning' $(4)/synth.log | tail -30; exit 1; }
 
-SYNTH_SCRIPTS := tools/synth.tcl
+SYNTH_SCRIPTS := tools/synth.tcl tools/synth_setup.tcl tools/synth_constraints.tcl
 
 # $(call run_unit_sizes,TOP,RTL,SDC,OUTDIR,FLAT_RESULTS)
 # The same synthesis with the module borders kept, for the cells, registers and area of each unit under the top.

@@ -1,13 +1,4 @@
-set out $::env(SYNTH_OUT)
-
-# LIBRARIES
-foreach library $::env(SYNTH_LIBS) {
-    read_liberty $library
-}
-set_dont_use $::env(SYNTH_DONT_USE)
-read_lef $::env(SYNTH_LEFS)
-flow_source $::env(SYNTH_WIRES)
-set_thread_count $::env(SYNTH_THREADS)
+source [file join [file dirname [info script]] synth_setup.tcl]
 
 # HIERARCHY
 # Logic is optimised across the module borders as in the flat run and only then grouped into the modules, so the
@@ -16,14 +7,7 @@ set_keep_hierarchy -all -across
 
 # DESIGN
 read_rtl -top $::env(SYNTH_TOP) $::env(SYNTH_RTL)
-
-# REGISTERS AND CONSTRAINTS
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
-read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
-set_clock_latency 0 [all_clocks]
-set_dont_touch [get_cells -hierarchical {*.u_icg *.u_group_mux* *.u_reset_mux*}]
+source [file join [file dirname [info script]] synth_constraints.tcl]
 
 # BUILD
 synthesize
