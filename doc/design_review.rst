@@ -1,15 +1,15 @@
 fmr design review
 =================
 
-The plan was reviewed by engineers who had no part in it and had only the requirements and the plan. They worked
-concrete cases through it and reported each fault with its failing case. Findings 1 to 12 came from the first review
-of the plan, and findings 13 to 17 from a second review of the changes that followed. Every finding changed
-the plan, and the interface document gives the resulting rules. Rows 18 to 20 were added when the range table went
-from 24 to 16 entries. They cover the change itself, a fault of the tracker's assertion that random-start runs
-showed, and a mutant that survives sign-off's mutant check.
+Two reviews of the plan worked from the requirements and the plan alone, independently of its writing. Each worked
+concrete cases through the plan and reported each fault with its failing case. Findings 1 to 12 came from the first
+review of the plan, and findings 13 to 17 from the second, a review of the changes that followed. Every finding
+changed the plan, and the interface document gives the resulting rules. Rows 18 to 20 were added when the range
+table went from 24 to 16 entries. They cover the change itself, a fault of the tracker's assertion that
+random-start runs showed, and a mutant that survives sign-off's mutant check.
 
-The status column gives the result of the covering test or run and the commit or run it comes from. Partly and open
-mean that part of the cover has not run or has failed.
+The status column gives the result of each test or run and the commit or run it comes from. Partly and open mean
+that part of it has not run or has failed.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +19,7 @@ mean that part of the cover has not run or has failed.
      - failing case
      - severity
      - fix
-     - covered by
+     - test or run
      - status
    * - 1
      - A late, duplicate or pre-reset ack matches a reused slot. Write W1 in slot 9 times out waiting for replica C
@@ -28,11 +28,11 @@ mean that part of the cover has not run or has failed.
      - high
      - An 8-bit generation per slot travels in the descriptor and the ack and is compared on every ack. The epoch
        register is held to 128 to 768 cycles, so one timeout interval holds fewer than 256 allocations of a slot and
-       the generation cannot come round. A slot that completed with status 3 is quarantined for one timeout interval. After ``rst_n`` each tracker drops acks and
-       allocates nothing for one timeout interval.
+       the generation cannot come round. A slot that completed with status 3 is quarantined for one timeout
+       interval. After ``rst_n`` each tracker drops acks and allocates nothing for one timeout interval.
      - Message model with slot reuse and reset. ``+test=timeout`` (late ack after reuse, duplicate ack).
        ``+test=reset`` (acks held across ``rst_n``)
-     - passes: message model; ``+test=timeout`` and ``+test=reset`` at d3c2f01
+     - passes: message model, and ``+test=timeout`` and ``+test=reset`` at d3c2f01
    * - 2
      - A timeout and the last ack of one slot both take effect. In cycle c the sweep sees slot s expired on its
        registered bits while the last ack clears them. The reissue goes out, the completion returns, the slot is
@@ -40,7 +40,7 @@ mean that part of the cover has not run or has failed.
      - medium
      - The sweep judges the pending bits after this cycle's acks, and a completion cancels a pending reissue.
      - Pipeline model. ``+test=timeout`` (last ack on the sweep's cycle)
-     - passes: pipeline model; sweep-cycle case of ``+test=timeout`` at d3c2f01
+     - passes: pipeline model, and the sweep-cycle case of ``+test=timeout`` at d3c2f01
    * - 3
      - A reissue skips steering. Replica B is unhealthy, a read times out on A and goes straight to B, times out
        again, and C's completion lowers C's count from 0 to all ones.
@@ -55,7 +55,7 @@ mean that part of the cover has not run or has failed.
        one of two increments, so later completions underflow.
      - medium
      - 9-bit up/down counters add every change of a cycle. A pick sees the previous cycle's picks, and lane 1 sees
-       lane 0's pick of the same cycle. The interface document gives the exact rule.
+       lane 0's pick of the same cycle. The interface document gives the rule.
      - Reference model predicts every pick in ``+test=random``. ``+test=read_throughput`` with both lanes on one range
      - passes: exact picks in every run at d3c2f01
    * - 5
@@ -70,18 +70,19 @@ mean that part of the cover has not run or has failed.
        groups 2 and 3 are still high, the capture edge raises only groups 0 and 1, and half the flops never capture.
        Restarting shift raises two groups together, and one shifts before its upstream neighbour.
      - high
-     - Each group clock is one ``test_clk`` high phase through its own gate and rests low when its enable is low.
+     - Each group clock is one ``test_clk`` high phase through a gate of its group and rests low when its enable is
+       low.
        Capture pulses all four groups together from rest. The interface document gives the controller's edge counts.
      - Scan shift simulation of load, capture and unload, counting each group's edges and checking every crossing
      - passes: scan shift simulation on the placed netlist of the 05:40 working tree
    * - 7
-     - Falling shift-clock edges collide across groups. With 50% duty, group g falls at 2.5 g + 5 ns, exactly when
+     - Falling shift-clock edges collide across groups. With 50% duty, group g falls at 2.5 g + 5 ns, at the moment
        group g + 2 rises, so two clock networks switch in every slot.
      - medium
-     - Pulses of 1.25 ns put every edge of every group at its own time. Crossings go only from a later group to an
-       earlier one.
+     - Pulses of 1.25 ns put the eight edges of the four groups at eight distinct times. Crossings go only from a
+       later group to an earlier one.
      - Shift-mode timing of the generated clocks in sign-off. The shift IR script counts the edges in each slot
-     - partly: shift setup passes in signoff-1; the shift IR script that counts edges per slot is not written
+     - partly: shift setup passes in signoff-1, and the shift IR script that counts edges per slot is not written
    * - 8
      - Asynchronous reset assertion into synchronously reset registers. ``rst_n`` falls 20 ps before an edge, a
        combinational tready path switches inside the 400 ps budget, the host counts a transfer that ingress drops, and
@@ -91,14 +92,14 @@ mean that part of the cover has not run or has failed.
        resets the logic behind them. Minimum width and last accepting edge are specified.
      - ``+test=reset`` (``rst_n`` alone in mid-traffic, a transfer in the first cycle after it). Sign-off crossings
        check of the reset
-     - open: the bench's reset runs pass, sign-off's crossings check fails on the reset bypass (signoff-1)
+     - open: the reset runs of the bench pass, and sign-off's crossings check fails on the reset bypass (signoff-1)
    * - 9
      - ``test_phase`` cannot meet a shift-clock budget. It changes every 2.5 ns, and launched at 7.5 ns and held to
        40% of 10 ns against ``shift_clk_0`` it has -1.5 ns of slack.
      - medium
      - ``test_phase`` is timed on ``test_clk`` at 40% of 2.5 ns.
      - Shift-mode port budget in sign-off timing
-     - partly: shift slack passes in signoff-1; the port budget audit had not finished
+     - partly: shift slack passes in signoff-1, and the port budget audit had not finished
    * - 10
      - Functional IR drop has no margin. About 50 mW in 17,500 um2 is near 3 W/mm2, which scales to about 2.9%, and
        more under the macro rows (about 16 mW in 2,400 um2 per lane).
@@ -106,7 +107,7 @@ mean that part of the cover has not run or has failed.
      - The bump offset puts both rails near the macro rows. The M8 and M9 straps are sized by a written estimate for
        2.4% at 1.0 times. Register and SRAM clocks are gated.
      - Sign-off IR check on ``+test=write_workload``. The project's shift IR script at 1.25 times
-     - open: sign-off's drop had not finished in signoff-1; the flow's estimate is 1.73% (VDD) and 2.03% (VSS)
+     - open: sign-off's drop had not finished in signoff-1, and the flow's estimate is 1.73% (VDD) and 2.03% (VSS)
    * - 11
      - The first scan group assignment cannot be balanced. Group 0 held about 29% of the flops, a group whose flops
        can leave it in only one direction cannot give the excess away, and group 3 sat on the east edge alone.
@@ -154,8 +155,8 @@ mean that part of the cover has not run or has failed.
        replicas and never completes.
      - medium
      - Each slot keeps which replicas it has tried (the RTL stores the attempt count, which is equivalent because
-       health cannot change while a request is outstanding), the search wraps around the group, and the read completes with status
-       3 when no untried healthy replica remains.
+       health cannot change while a request is outstanding). The search wraps around the group, and the read
+       completes with status 3 when no untried healthy replica remains.
      - ``+test=timeout`` (all replicas healthy and silent, and a single-replica range)
      - passes: ``+test=timeout`` at d3c2f01
    * - 17
@@ -182,7 +183,7 @@ mean that part of the cover has not run or has failed.
        ``reset_q`` low and random slot states and issue record, the check that a recorded slot is reserved fails at
        the first edge. The egress crossbar's credit assertion has the same fault.
      - low
-     - The tracker's and the crossbar's checks wait until ``reset_in`` has been seen high, by a flag that only
+     - The checks of the tracker and the crossbar wait until ``reset_in`` has been seen high, by a flag that only
        simulation builds. Synthesis leaves these blocks out as before, and the tracker's netlist is unchanged.
      - ``+test=reset`` from a random start. The tracker with a taken slot left free
        (``tests/cases/tracker_protocol_broken.sed``) fails the assertion after the reset
@@ -198,8 +199,8 @@ mean that part of the cover has not run or has failed.
      - Timing analysis of the gate's clock edge. No bench run can reach it
      - open: listed as a survivor of sign-off's mutant check
 
-The reviewers found these points sound: the outline arithmetic (about 112 um by 157 um), the macro area (2,098 um2
+The reviews found these points sound: the outline arithmetic (about 112 um by 157 um), the macro area (2,098 um2
 from the LEFs), the pin counts (432 west, 784 east), both latency counts (9 of 12 and 5 of 6 cycles), the stage 4 path
 (about 700 ps after the SRAM's clock to output and setup), the scaling of the IR limit to 2.4%, and the hold-buffer
-estimate (6 to 7% of cell area). No reviewer reached the skew between the four muxed clock trees at the port
+estimate (6 to 7% of cell area). Neither review reached the skew between the four muxed clock trees at the port
 registers, crossbar fairness, or the configuration unit in detail.
