@@ -89,8 +89,10 @@ project-checks:
 	$(MAKE) $(PROJECT_CHECKS)
 
 # MODELS
+# The broken variants must each find their fault, and then the script exits 1.
 model:
-	sh murphi/run.sh
+	bash murphi/run.sh
+	status=0; bash murphi/run.sh --broken || status=$$?; test $$status -eq 1
 
 # CONTINUOUS INTEGRATION
 # The function checks need only the sources and run beside the flow. The flow runs through
