@@ -74,7 +74,7 @@ that part of it has not run or has failed.
        low.
        Capture pulses all four groups together from rest. The interface document gives the controller's edge counts.
      - Scan shift simulation of load, capture and unload, counting each group's edges and checking every crossing
-     - passes: scan shift simulation on the placed netlist of the 05:40 working tree
+     - passes: ``make scan-sim`` on the final netlist of final-4, from the hand-off chain and group files
    * - 7
      - Falling shift-clock edges collide across groups. With 50% duty, group g falls at 2.5 g + 5 ns, at the moment
        group g + 2 rises, so two clock networks switch in every slot.
@@ -82,7 +82,8 @@ that part of it has not run or has failed.
      - Pulses of 1.25 ns put the eight edges of the four groups at eight distinct times. Crossings go only from a
        later group to an earlier one.
      - Shift-mode timing of the generated clocks in sign-off. The shift IR script counts the edges in each slot
-     - partly: shift setup passes in signoff-1, and the shift IR script that counts edges per slot is not written
+     - passes: shift slack in signoff-4, and ``make ir-loads`` solves each group's slot on final-4 (worst 0.81% at
+       1.25 times)
    * - 8
      - Asynchronous reset assertion into synchronously reset registers. ``rst_n`` falls 20 ps before an edge, a
        combinational tready path switches inside the 400 ps budget, the host counts a transfer that ingress drops, and
@@ -92,7 +93,7 @@ that part of it has not run or has failed.
        resets the logic behind them. Minimum width and last accepting edge are specified.
      - ``+test=reset`` (``rst_n`` alone in mid-traffic, a transfer in the first cycle after it). Sign-off crossings
        check of the reset
-     - open: the reset runs of the bench pass, and sign-off's crossings check fails on the reset bypass (signoff-1)
+     - passes: the reset runs of the bench and sign-off's crossings check in signoff-4
    * - 9
      - ``test_phase`` cannot meet a shift-clock budget. It changes every 2.5 ns, and launched at 7.5 ns and held to
        40% of 10 ns against ``shift_clk_0`` it has -1.5 ns of slack.
@@ -107,7 +108,8 @@ that part of it has not run or has failed.
      - The bump offset puts both rails near the macro rows. The M8 and M9 straps are sized by a written estimate for
        2.4% at 1.0 times. Register and SRAM clocks are gated.
      - Sign-off IR check on ``+test=write_workload``. The project's shift IR script at 1.25 times
-     - open: sign-off's drop had not finished in signoff-1, and the flow's estimate is 1.73% (VDD) and 2.03% (VSS)
+     - passes: sign-off's IR check in signoff-4, and ``make ir-loads`` on final-4 (worst 2.32% on VSS at SS and 1.25
+       times)
    * - 11
      - The first scan group assignment cannot be balanced. Group 0 held about 29% of the flops, a group whose flops
        can leave it in only one direction cannot give the excess away, and group 3 sat on the east edge alone.
@@ -115,7 +117,7 @@ that part of it has not run or has failed.
      - The assignment is set from the first synthesis' flop counts under the crossing rule, and each group spreads
        over more than one region.
      - Chain balance and group spread figures from the project's scan report
-     - passes: chain report on the placed design, 843 to 844 flops a chain
+     - passes: chain report on final-4, 903 and 904 flops a chain
    * - 12
      - The macro rows did not fit their coordinates, and lane 1's node-group SRAM pinched the keep-out. The row needed
        x = 30 to 87 um rather than 30 to 60, and lane 1's 42 um tall SRAM left a 6 um slot above the keep-out halo.
@@ -123,7 +125,7 @@ that part of it has not run or has failed.
      - Explicit positions with channels of at least 5 um. The node-group SRAMs stand at x = 64 um, east of the
        keep-out.
      - Floorplan script and the floorplan check of macro positions, channels and keep-out
-     - passes: ``make floorplan-check`` on the placed design
+     - passes: ``make floorplan-check`` on the placed design of final-4
    * - 13
      - Per-stream arbitration could leave the replicas of one page with different data. Writes W0 (lane 0) and W1
        (lane 1) to one page are arbitrated per stream, and a busy stream lets W1 reach replica A first while W0
@@ -177,7 +179,7 @@ that part of it has not run or has failed.
        and a write in every range, the top page in range 15 (and in range 11 with entries 12 to 15 invalid), and a
        valid boundary written to indices 16, 17, 23, 24, 31, 32, 47 and 4095, which read 0 while entries 0 and 15
        and every match stay unchanged. The directed configuration case reads and writes index 16
-     - passes: ``+test=config`` in sign-off's bench check of the 16-entry change
+     - passes: ``+test=config`` in sign-off's bench check of signoff-4
    * - 19
      - From a random start the tracker's protocol assertion judges the slots before the reset has acted. With
        ``reset_q`` low and random slot states and issue record, the check that a recorded slot is reserved fails at
@@ -187,7 +189,7 @@ that part of it has not run or has failed.
        simulation builds. Synthesis leaves these blocks out as before, and the tracker's netlist is unchanged.
      - ``+test=reset`` from a random start. The tracker with a taken slot left free
        (``tests/cases/tracker_protocol_broken.sed``) fails the assertion after the reset
-     - passes: ``+test=reset`` from a random start in sign-off's bench check
+     - passes: ``+test=reset`` from a random start in sign-off's bench check of signoff-4
    * - 20
      - Sign-off's mutant check leaves one survivor. The write clock gate of lane 1's word-0 context register file
        takes the inverted clock, so each write lands half a cycle early.
@@ -197,7 +199,7 @@ that part of it has not run or has failed.
        head of the completion queue, which is queued. A slot has one state, so the two addresses differ in every
        cycle. Word 1 is also written for a retrying slot, which is neither expired nor queued.
      - Timing analysis of the gate's clock edge. No bench run can reach it
-     - open: listed as a survivor of sign-off's mutant check
+     - open: listed as the one survivor of sign-off's mutant check in signoff-4
 
 The reviews found these points sound: the outline arithmetic (about 112 um by 157 um), the macro area (2,098 um2
 from the LEFs), the pin counts (432 west, 784 east), both latency counts (9 of 12 and 5 of 6 cycles), the stage 4 path
