@@ -51,3 +51,17 @@ vt-share: $(BUILD)/final/final.def
 vt-share-broken:
 	out=$$($(call vt_share,tests/cases/vt_share_broken.def)); status=$$?; printf '%s\n' "$$out"; \
 	test $$status -eq 1 && printf '%s\n' "$$out" | grep -q '^vt share: FAIL slvt'
+
+# RUN RECORD EXCERPTS
+# Worst paths and clock figures of a whole sign-off run, quoted from its reports for the run record. The broken case
+# holds a truncated setup report, so the excerpt must fail on it.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+
+.PHONY: signoff-excerpt signoff-excerpt-broken
+
+signoff-excerpt:
+	python3 scripts/signoff_excerpt.py $(SIGNOFF_OUT)
+
+signoff-excerpt-broken:
+	out=$$(python3 scripts/signoff_excerpt.py tests/cases/signoff_excerpt_broken 2>&1 >/dev/null); status=$$?; \
+	printf '%s\n' "$$out"; test $$status -eq 1 && printf '%s\n' "$$out" | grep -q 'no data required time'
