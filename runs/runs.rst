@@ -134,5 +134,53 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - 22 checks pass, none fails; IR 0.81% VDD, 1.25% VSS
+   * - synth-3
+     - 9e081b2 (``RANGE_ENTRIES`` 16)
+     - synthesis
+     - -200.1 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 101,845 / 15,072 (14,455 registers)
+   * - eco-try
+     - route database of the 16-entry RTL at 9e081b2, ECO stage with a 20 ps setup margin
+     - ECO
+     - +17.1 (+0.8 without the margin)
+     - 0
+     - +13.7 (func), +5.5 (shift; +6.6 without)
+     - 
+     - 
+     - the worst ends without the margin were egress outputs behind two hold buffers and an INVx1
+   * - final-4
+     - 6d147a4 (RTL frozen), flow of 6bbe26f
+     - GDS
+     - +17.0
+     - 0
+     - +13.7 (func), +5.5 (shift)
+     - 1015 gcell edges over the adjusted capacity, all with free tracks
+     - 0
+     - 101,845 cells at synthesis; 17,410 um2, 56%; hold buffers 1.57% (3,448); die 149.688 x 209.520 um
+   * - clocks-early
+     - working tree at 9e081b2, layout of the 21:28 flow run (same tree as final-4, ECO without the margin); a second
+       run with ``--only sdc,clocks`` on final-4 from 22:06
+     - ``signoff run --only clocks``, stopped in the constraint audits
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both stopped at 22:36 to keep memory for signoff-4, no verdict
+   * - signoff-4
+     - 7f7f699, layout of final-4
+     - whole sign-off with ``--record``
+     - +20.2 (func, SS); output +60.2; shift +900, capture +849
+     - 
+     - +13.5 (FF); every hold item passes
+     - 
+     - 
+     - SIGNOFF PASS, 29 checks; IR 0.77% VDD, 1.27% VSS; 170.6 minutes
 
-Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``.
+Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``.
+The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) are in
+``images/``.
