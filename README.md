@@ -106,5 +106,11 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
   run there. The monitor can use M1 to M4 inside its square, but a route from it to the chip below M8 has not been
   planned.
 - The committed Liberty views are about 6.5 MB each, since they carry the arcs of all three modes for 1,216 ports.
+  The read-back check compares only the SS view with flat timing (worst port 7.4 ps apart, at `req0_tvalid`), the
+  models leave out the one `-to` exception, and their delay arcs carry no derate (the integration notes list this).
+- In the functional IR activity 1,642 register bits that the write workload leaves without a value for part of the
+  window count as still while unknown.
+- `make signoff` has not been run from a clean checkout in one go. final-4, its views, signoff-4 and the project
+  checks came from the same stage targets run one after another in this build folder.
 - CI (`.ci/run` with an empty HOME) passed on a clean clone of 478f586 in 12.6 minutes on this machine with nothing
   else running. The early sign-off's constraint audits take most of it, so its time follows the machine.
