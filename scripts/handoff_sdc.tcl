@@ -21,7 +21,8 @@ set ::clock_tree_built 1
 
 # TRACE
 # Each constraint command is run as usual and also kept, with its objects by name and the comment nearest above the
-# line of the constraint file that issued it. Commands issued inside the sign-off helpers are theirs, not the SDC's.
+# line of the constraint file that issued it. Commands issued inside the procedures of the sign-off command's SDC
+# file are theirs, not the SDC's.
 set traced_commands {
     create_clock create_generated_clock set_clock_groups set_clock_uncertainty set_clock_latency set_propagated_clock
     set_case_analysis set_disable_timing set_timing_derate set_driving_cell set_load set_input_transition
