@@ -180,7 +180,44 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - SIGNOFF PASS, 29 checks; IR 0.77% VDD, 1.27% VSS; 170.6 minutes
+   * - checks-4
+     - 894ded3, layout of final-4
+     - ``make -k project-checks THREADS=2``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check passes and fails on its broken input: floorplan, hold share 1.57%, scan report and shift
+       simulation, reset-x on RTL and both netlists, IR of both loads (worst 2.32%), SLVT 0, hand-off check; 12.5 min
+   * - model-1
+     - 22af78f
+     - ``make model``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - both Murphi models find no error (1,886,659 and 1,298,460 states); both broken variants fail
+   * - ci-1
+     - 478f586, clean clone, empty HOME
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes in 12.6 minutes
+   * - ci-2
+     - 9144a24, clean clone, empty HOME
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes in 12.7 minutes
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``.
-The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) are in
+No run is going on. The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) are in
 ``images/``.

@@ -15,7 +15,11 @@ routed layout, the global-route congestion and the IR maps of the same run are i
 **Status: signed off.** The whole sign-off run signoff-4, at commit 7f7f699 on the layout of final-4, printed
 `SIGNOFF PASS fmr: 29 passed` with nothing pending, and its figures are recorded in `runs/signoff.csv`
 (`runs/signoff-4.rst` holds the record). The project's own checks (`make project-checks`) pass on the same layout.
-Release 1.0 is not declared yet (see Open).
+Release 1.0 is not declared yet (see Open). No run is going on at this commit.
+
+Closed at this commit: the 16-entry RTL and its re-freeze, the outline goals, timing in every mode and corner, clocks
+at the port registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the
+hand-off views with their read-back check, and the Murphi models (`make model`, run model-1 at 22af78f).
 
 ## RTL freeze
 
@@ -29,8 +33,10 @@ review finding or a failing test.
 
 ## Targets and results
 
-Each figure names its run (see `runs/runs.rst`). final-4 is the layout of 6d147a4 with the flow of 6bbe26f;
-signoff-4 is the whole sign-off run at 7f7f699 on that layout.
+Each figure names its run (see `runs/runs.rst`). synth-3 is the synthesis of the 16-entry RTL (9e081b2, the same
+netlist at the freeze 6d147a4). final-4 is the layout of 6d147a4 with the flow of 6bbe26f. signoff-4 is the whole
+sign-off run at 7f7f699 on that layout. checks-4 is `make -k project-checks` at 894ded3 on the same layout (its
+figures are the flow's own reports of final-4 and the project checks).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -45,16 +51,16 @@ signoff-4 is the whole sign-off run at 7f7f699 on that layout.
 | Coverage | 90% of lines and branches | lines 99.59%, branches 98.08%, no exclusions; mutants 29 of 30 caught | signoff-4 |
 | Cells | about 50,000 (estimate); sign-off allows 1.5 times the locked 100,000 | 101,845 at synthesis; the plan gives the size of each unit | synth-3, signoff-4 |
 | Outline | 1.4 times as tall as wide, 52% utilization; at most 31,961 um2, ratio 1.39 to 1.41 | 149.688 x 209.520 um (1.400, 31,363 um2), 52% by the floorplan's estimate, 56% after hold repair | final-4, signoff-4 goals |
-| Keep-out | 25 um square at (0.4 W, 0.6 H), 2 um halo, no cells or M1 to M4 | blocked for cells and M1 to M4 routing; `make floorplan-check` passes | final-4 |
+| Keep-out | 25 um square at (0.4 W, 0.6 H), 2 um halo, no cells or M1 to M4 | blocked for cells and M1 to M4 routing; `make floorplan-check` passes | final-4, checks-4 |
 | Pins and layers | requests and completions west, egress and acks east, M4 and M6; signals M1 to M7 | as specified; `make floorplan-check` and sign-off's routing check pass | final-4, signoff-4 |
-| SLVT share | at most 25% of cells | 0 of 114,795 cells (`make vt-share`) | final-4 |
-| Scan | 16 chains, 4 per group, within 5%, lockup latch at each crossing | 16 chains of 903 and 904 flops, 9 lockup latches; shift simulation from the hand-off chain and group files passes | final-4 |
-| Hold-fix buffers | under 8% of cell area, both modes | 1.57% (3,448 buffers, 237.7 um2) | final-4 |
-| Static IR drop, functional peak | 3% per rail at 1.25 times | 2.32% VSS, 1.78% VDD of 0.63 V at SS; 1.91% and 1.44% of 0.7 V at TT (`make ir-loads`); sign-off's IR check at 1.0 times: VDD 0.77%, VSS 1.27% of 0.7 V at 59.9 mW (limit 2.4%) | final-4, signoff-4 |
-| Static IR drop, shift load | 3% per rail at 1.25 times | 0.81% VSS, 0.70% VDD at SS (group 2) | final-4 |
-| No unknown control output after reset | four-state run | passes on the RTL, the synthesized and the final netlist (`make reset-x`, `make reset-x-netlist`) | final-4 |
+| SLVT share | at most 25% of cells | 0 of 114,795 cells (`make vt-share`) | final-4, checks-4 |
+| Scan | 16 chains, 4 per group, within 5%, lockup latch at each crossing | 16 chains of 903 and 904 flops, 9 lockup latches; shift simulation from the hand-off chain and group files passes | final-4, checks-4 |
+| Hold-fix buffers | under 8% of cell area, both modes | 1.57% (3,448 buffers, 237.7 um2) | final-4, checks-4 |
+| Static IR drop, functional peak | 3% per rail at 1.25 times | 2.32% VSS, 1.78% VDD of 0.63 V at SS; 1.91% and 1.44% of 0.7 V at TT (`make ir-loads`); sign-off's IR check at 1.0 times: VDD 0.77%, VSS 1.27% of 0.7 V at 59.9 mW (limit 2.4%) | final-4, checks-4, signoff-4 |
+| Static IR drop, shift load | 3% per rail at 1.25 times | 0.81% VSS, 0.70% VDD at SS (group 2) | final-4, checks-4 |
+| No unknown control output after reset | four-state run | passes on the RTL, the synthesized and the final netlist (`make reset-x`, `make reset-x-netlist`) | final-4, checks-4 |
 | DRC, LVS | no class of error beyond a stock block's | both pass; routing 0 opens, 0 shorts, 0 rule violations | signoff-4 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, chains and groups | built by `make handoff`; `make handoff-check` passes; the committed text views equal the built ones (sign-off's rebuilt check) | final-4, signoff-4 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, chains and groups | built by `make handoff`; `make handoff-check` passes; the committed text views equal the built ones (sign-off's rebuilt check) | final-4, checks-4, signoff-4 |
 
 ## Using it
 
@@ -112,5 +118,5 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
   window count as still while unknown.
 - `make signoff` has not been run from a clean checkout in one go. final-4, its views, signoff-4 and the project
   checks came from the same stage targets run one after another in this build folder.
-- CI (`.ci/run` with an empty HOME) passed on a clean clone of 478f586 in 12.6 minutes on this machine with nothing
-  else running. The early sign-off's constraint audits take most of it, so its time follows the machine.
+- CI (`.ci/run` with an empty HOME) passed on clean clones of 478f586 (ci-1) and 9144a24 (ci-2) in 12.6 and 12.7
+  minutes on this machine with nothing else running. The later commits change only documents and a comment. The early sign-off's constraint audits take most of it, so its time follows the machine.
