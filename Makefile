@@ -73,9 +73,13 @@ early: $(BUILD)/synth.v
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j $(THREADS)
 
 # The hand-off views are built before the run, which compares the committed ones with them. The project's own
-# checks run also where the sign-off command fails, and then the target fails.
+# checks run also where the sign-off command fails, and then the target fails. The sign-off run keeps to
+# SIGNOFF_JOBS parallel tools, since two equivalence runs beside the main one take about 48 GB; a release is
+# 'make signoff SIGNOFF_ARGS=--release'.
+SIGNOFF_JOBS ?= 3
+
 signoff: final power-sources handoff
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=$$?; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 

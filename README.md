@@ -72,7 +72,7 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 |---|---|
 | `.ci/run` (the test command; it runs `make ci`) | lock, design, bench, coverage and mutants beside the flow through placement; equivalence of the placed netlist with the RTL; floorplan and scan checks with their broken inputs; early sign-off on the placed DEF |
 | `make synth`, `make place`, `make final` | the flow stage by stage into `build/fmr/`; a stage is redone when its inputs' content changes |
-| `make signoff` | the flow to GDS, the bump feed points, the hand-off views, the whole sign-off, and `make project-checks` |
+| `make signoff` | the flow to GDS, the bump feed points, the hand-off views, the whole sign-off (`SIGNOFF_JOBS=3` parallel tools; `SIGNOFF_ARGS=--release` for a release), and `make project-checks` |
 | `make project-checks` | the project's own checks, each also on its broken input: floorplan, hold-buffer share, scan chains and shift simulation from the chain and group files, four-state reset run on the RTL and the netlists, IR of both loads at 1.0 and 1.25 times, SLVT share, read-back of the hand-off views |
 | `make handoff` | the hand-off views of the routed block into `build/fmr/handoff/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain and group files); `make handoff-views` copies the text views into `views/` |
 | `make ir-loads` | the static drop of the functional peak and the shift load at TT and SS, with maps and the shift schedule |
