@@ -217,7 +217,19 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - passes in 12.7 minutes
+   * - release-1
+     - 4000a85, clean clone, empty build folder and HOME
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release``: synthesis, flow to GDS, views, whole sign-off with
+       ``--release``, project checks
+     - +20.2 (func, SS, sign-off); output +60.2; shift +900, capture +849
+     - 
+     - +13.5 (FF, sign-off); every hold item passes
+     - 
+     - 0
+     - SIGNOFF PASS, 30 checks, record check passes against signoff-4; project checks all pass; layout equal to
+       final-4; 185.5 min
 
-Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``.
+Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
+``release-1.rst``.
 No run is going on. The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) are in
 ``images/``.

@@ -12,14 +12,18 @@ The placed cells of run final-4 by unit, without wires (`make run-pictures LAYOU
 along the south edge, lane 1's along the north, the monitor keep-out at 40% of the width and 60% of the height. The
 routed layout, the global-route congestion and the IR maps of the same run are in `runs/images/`.
 
-**Status: signed off.** The whole sign-off run signoff-4, at commit 7f7f699 on the layout of final-4, printed
-`SIGNOFF PASS fmr: 29 passed` with nothing pending, and its figures are recorded in `runs/signoff.csv`
-(`runs/signoff-4.rst` holds the record). The project's own checks (`make project-checks`) pass on the same layout.
-Release 1.0 is not declared yet (see Open). No run is going on at this commit.
+**Status: release 1.0, commit 4000a85.** Run release-1 cloned that commit into an empty build folder and ran
+`make signoff THREADS=8 SIGNOFF_ARGS=--release` with an empty HOME. In 185.5 minutes it synthesized the RTL, ran the
+layout flow to the merged GDS, built every hand-off view, printed
+`SIGNOFF PASS fmr: 30 passed; not applicable: frozen, antenna, levels, faults` with nothing pending and its record
+check against `runs/signoff.csv` passing, and passed the project's own checks. `doc/release.rst` is the release
+note, and `runs/release-1.rst` holds the run's record. The commits after 4000a85 change only documents and run
+records. No run is going on at this commit.
 
-Closed at this commit: the 16-entry RTL and its re-freeze, the outline goals, timing in every mode and corner, clocks
-at the port registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the
-hand-off views with their read-back check, and the Murphi models (`make model`, run model-1 at 22af78f).
+Closed: the 16-entry RTL and its re-freeze, the outline goals, timing in every mode and corner, clocks at the port
+registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the hand-off views
+with their read-back check, the release from a clean checkout, and the Murphi models (`make model`, run model-1 at
+22af78f).
 
 ## RTL freeze
 
@@ -33,34 +37,35 @@ review finding or a failing test.
 
 ## Targets and results
 
-Each figure names its run (see `runs/runs.rst`). synth-3 is the synthesis of the 16-entry RTL (9e081b2, the same
-netlist at the freeze 6d147a4). final-4 is the layout of 6d147a4 with the flow of 6bbe26f. signoff-4 is the whole
-sign-off run at 7f7f699 on that layout. checks-4 is `make -k project-checks` at 894ded3 on the same layout (its
-figures are the flow's own reports of final-4 and the project checks).
+Each figure names its run (see `runs/runs.rst`). release-1 is the release run at 4000a85 from a clean checkout:
+synthesis, the layout flow, the views, the whole sign-off and the project checks. Its layout is that of final-4 (the
+same DEF, netlist and chain file; the GDS differs only in its dates), and its figures equal those of signoff-4, the
+recorded whole run at 7f7f699, and of checks-4. synth-3 and final-4 are the first runs of the 16-entry RTL frozen at
+6d147a4.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 1.0 GHz; func, shift and capture | met in every mode and corner: worst +20.2 ps (func, SS; outputs +60.2 ps); shift +900 ps and capture +849 ps at SS | signoff-4 |
-| Hold, FF and every corner | no negative slack, 8 ps uncertainty | met in every mode and corner: worst +13.5 ps at FF | signoff-4 |
-| Port budgets, uncertainty, derates | as specified, every mode | sign-off's sdc, constrained and exceptions checks pass (30, 26 and 3 items) | signoff-4 |
-| Clocks at the port registers | near their mean arrival (sign-off: within 5% of the period) | within 11.5 ps of the mean at every corner (limit 50 ps); clock slew at most 27 ps at TT (limit 60) | signoff-4 |
-| Read throughput | 2.0 requests per cycle | 2.000 | bench `+test=read_throughput`, signoff-4 |
-| Write copies, triple-replicated writes | 4.0 per cycle | 4.000 | bench `+test=write_workload`, signoff-4 |
-| Request to first egress copy | at most 12 cycles | 10 | bench `+test=latency`, signoff-4 |
-| Last ack to completion | at most 6 cycles | 6 | bench `+test=latency`, signoff-4 |
-| Coverage | 90% of lines and branches | lines 99.59%, branches 98.08%, no exclusions; mutants 29 of 30 caught | signoff-4 |
-| Cells | about 50,000 (estimate); sign-off allows 1.5 times the locked 100,000 | 101,845 at synthesis; the plan gives the size of each unit | synth-3, signoff-4 |
-| Outline | 1.4 times as tall as wide, 52% utilization; at most 31,961 um2, ratio 1.39 to 1.41 | 149.688 x 209.520 um (1.400, 31,363 um2), 52% by the floorplan's estimate, 56% after hold repair | final-4, signoff-4 goals |
-| Keep-out | 25 um square at (0.4 W, 0.6 H), 2 um halo, no cells or M1 to M4 | blocked for cells and M1 to M4 routing; `make floorplan-check` passes | final-4, checks-4 |
-| Pins and layers | requests and completions west, egress and acks east, M4 and M6; signals M1 to M7 | as specified; `make floorplan-check` and sign-off's routing check pass | final-4, signoff-4 |
-| SLVT share | at most 25% of cells | 0 of 114,795 cells (`make vt-share`) | final-4, checks-4 |
-| Scan | 16 chains, 4 per group, within 5%, lockup latch at each crossing | 16 chains of 903 and 904 flops, 9 lockup latches; shift simulation from the hand-off chain and group files passes | final-4, checks-4 |
-| Hold-fix buffers | under 8% of cell area, both modes | 1.57% (3,448 buffers, 237.7 um2) | final-4, checks-4 |
-| Static IR drop, functional peak | 3% per rail at 1.25 times | 2.32% VSS, 1.78% VDD of 0.63 V at SS; 1.91% and 1.44% of 0.7 V at TT (`make ir-loads`); sign-off's IR check at 1.0 times: VDD 0.77%, VSS 1.27% of 0.7 V at 59.9 mW (limit 2.4%) | final-4, checks-4, signoff-4 |
-| Static IR drop, shift load | 3% per rail at 1.25 times | 0.81% VSS, 0.70% VDD at SS (group 2) | final-4, checks-4 |
-| No unknown control output after reset | four-state run | passes on the RTL, the synthesized and the final netlist (`make reset-x`, `make reset-x-netlist`) | final-4, checks-4 |
-| DRC, LVS | no class of error beyond a stock block's | both pass; routing 0 opens, 0 shorts, 0 rule violations | signoff-4 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, chains and groups | built by `make handoff`; `make handoff-check` passes; the committed text views equal the built ones (sign-off's rebuilt check) | final-4, checks-4, signoff-4 |
+| Core clock, setup at SS 0.63 V 100 C with OCV | 1.0 GHz; func, shift and capture | met in every mode and corner: worst +20.2 ps (func, SS; outputs +60.2 ps); shift +900 ps and capture +849 ps at SS | release-1 |
+| Hold, FF and every corner | no negative slack, 8 ps uncertainty | met in every mode and corner: worst +13.5 ps at FF | release-1 |
+| Port budgets, uncertainty, derates | as specified, every mode | sign-off's sdc, constrained and exceptions checks pass (30, 26 and 3 items) | release-1 |
+| Clocks at the port registers | near their mean arrival (sign-off: within 5% of the period) | within 11.5 ps of the mean at every corner (limit 50 ps); clock slew at most 27 ps at TT (limit 60) | release-1 |
+| Read throughput | 2.0 requests per cycle | 2.000 | bench `+test=read_throughput`, release-1 |
+| Write copies, triple-replicated writes | 4.0 per cycle | 4.000 | bench `+test=write_workload`, release-1 |
+| Request to first egress copy | at most 12 cycles | 10 | bench `+test=latency`, release-1 |
+| Last ack to completion | at most 6 cycles | 6 | bench `+test=latency`, release-1 |
+| Coverage | 90% of lines and branches | lines 99.59%, branches 98.08%, no exclusions; mutants 29 of 30 caught | release-1 |
+| Cells | about 50,000 (estimate); sign-off allows 1.5 times the locked 100,000 | 101,845 at synthesis; the plan gives the size of each unit | release-1 |
+| Outline | 1.4 times as tall as wide, 52% utilization; at most 31,961 um2, ratio 1.39 to 1.41 | 149.688 x 209.520 um (1.400, 31,363 um2), 52% by the floorplan's estimate, 56% after hold repair | release-1 |
+| Keep-out | 25 um square at (0.4 W, 0.6 H), 2 um halo, no cells or M1 to M4 | blocked for cells and M1 to M4 routing; `make floorplan-check` passes | release-1 |
+| Pins and layers | requests and completions west, egress and acks east, M4 and M6; signals M1 to M7 | as specified; `make floorplan-check` and sign-off's routing check pass | release-1 |
+| SLVT share | at most 25% of cells | 0 of 114,795 cells (`make vt-share`) | release-1 |
+| Scan | 16 chains, 4 per group, within 5%, lockup latch at each crossing | 16 chains of 903 and 904 flops, 9 lockup latches; shift simulation from the hand-off chain and group files passes | release-1 |
+| Hold-fix buffers | under 8% of cell area, both modes | 1.57% (3,448 buffers, 237.7 um2) | release-1 |
+| Static IR drop, functional peak | 3% per rail at 1.25 times | 2.32% VSS, 1.78% VDD of 0.63 V at SS; 1.91% and 1.44% of 0.7 V at TT (`make ir-loads`); sign-off's IR check at 1.0 times: VDD 0.77%, VSS 1.27% of 0.7 V at 59.9 mW (limit 2.4%) | release-1 |
+| Static IR drop, shift load | 3% per rail at 1.25 times | 0.81% VSS, 0.70% VDD at SS (group 2) | release-1 |
+| No unknown control output after reset | four-state run | passes on the RTL, the synthesized and the final netlist (`make reset-x`, `make reset-x-netlist`) | release-1 |
+| DRC, LVS | no class of error beyond a stock block's | both pass; routing 0 opens, 0 shorts, 0 rule violations | release-1 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, chains and groups | built by `make handoff`; `make handoff-check` passes; the committed text views equal the built ones (sign-off's rebuilt check) | release-1 |
 
 ## Using it
 
@@ -93,15 +98,11 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 | `tools/` | everything that names a tool |
 | `signoff/` | sign-off configuration, the locked limits, the bump feed points and the pending list |
 | `views/` | the committed text views for integration (LEF, Liberty, SDC, chain and group files), generated by `make handoff-views` |
-| `doc/` | the plan, the interface specification, integration notes and the design review |
+| `doc/` | the plan, the interface specification, integration notes, the design review and the release note |
 | `runs/` | the table of runs and the records of the runs that decided something |
 
 ## Open
 
-- Release 1.0 is not declared. A release run (`signoff run signoff/fmr.toml --release`) compares its figures with
-  `runs/signoff.csv`, so it can only follow a recorded whole run, and a whole run takes about three hours here, most
-  of it in the constraint audits at SS. The audits trace every port on its own, before and after the exceptions,
-  and run one mode after another (`runs/signoff-4.rst` gives the phases); nothing in the constraints adds to that.
 - The cell count is about twice the planned 50,000 (101,845 at synthesis with 16 range entries). Sign-off's size
   check passes against the locked 100,000 cells. The plan's unit table shows where the cells are: the two trackers
   hold 61% and the crossbar 17%, and every flop of the kit needs an inverter behind it where its true output is read.
@@ -116,7 +117,5 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
   models leave out the one `-to` exception, and their delay arcs carry no derate (the integration notes list this).
 - In the functional IR activity 1,642 register bits that the write workload leaves without a value for part of the
   window count as still while unknown.
-- `make signoff` has not been run from a clean checkout in one go. final-4, its views, signoff-4 and the project
-  checks came from the same stage targets run one after another in this build folder.
 - CI (`.ci/run` with an empty HOME) passed on clean clones of 478f586 (ci-1) and 9144a24 (ci-2) in 12.6 and 12.7
   minutes on this machine with nothing else running. The later commits change only documents and a comment. The early sign-off's constraint audits take most of it, so its time follows the machine.
