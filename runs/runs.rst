@@ -217,6 +217,15 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - passes in 12.7 minutes
+   * - ci-3
+     - 04a0aa8, clean clone, empty HOME
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes in 14.9 minutes
    * - release-1
      - 4000a85, clean clone, empty build folder and HOME
      - ``make signoff THREADS=8 SIGNOFF_ARGS=--release``: synthesis, flow to GDS, views, whole sign-off with
