@@ -217,15 +217,6 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - passes in 12.7 minutes
-   * - ci-3
-     - 04a0aa8, clean clone, empty HOME
-     - ``.ci/run``
-     - 
-     - 
-     - 
-     - 
-     - 
-     - passes in 14.9 minutes
    * - release-1
      - 4000a85, clean clone, empty build folder and HOME
      - ``make signoff THREADS=8 SIGNOFF_ARGS=--release``: synthesis, flow to GDS, views, whole sign-off with
@@ -237,6 +228,15 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 0
      - SIGNOFF PASS, 30 checks, record check passes against signoff-4; project checks all pass; layout equal to
        final-4; 185.5 min
+   * - ci-3
+     - 04a0aa8, clean clone, empty HOME
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes in 14.9 minutes
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``.
