@@ -122,6 +122,8 @@ Each item below is also listed in the README's open items or in the integration 
   deck, compared the netlists with ``scan_en`` at 0, rested 10 of 44,914 compare points of the RTL check on random
   cycles, listed the ``rst_n`` crossing without verifying it, ran DRC on 63 of 315 windows and left glitch power out;
   ``runs/release-1.rst`` lists these notes.
+* Style. The documents had a style pass against the Style paragraph of the requirements; the code had none beyond
+  the removal of duplicated code.
 * Run times. A whole sign-off run takes about 165 minutes here, most of it in the constraint audits at SS.
   ``.ci/run`` took 12.6 to 14.9 minutes on this machine with nothing else running (runs ci-1 to ci-3, the last on a
   clean clone of the commit that added this note); most of it is the early sign-off's constraint audits, so its time
