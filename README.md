@@ -10,7 +10,8 @@ about 102,000 cells, with scan in 16 chains on four staggered shift clocks.
 
 The placed cells of run final-4 by unit, without wires (`make run-pictures LAYOUT_RUN=final-4`): lane 0's macro row
 along the south edge, lane 1's along the north, the monitor keep-out at 40% of the width and 60% of the height. The
-routed layout, the global-route congestion and the IR maps of the same run are in `runs/images/`.
+routed layout, the global-route congestion and the IR maps of the same run are in `runs/images/`. The release run
+release-1 (4000a85) rebuilt the same layout: its routed DEF has the same SHA-256 sum as final-4's.
 
 **Status: release 1.0, commit 4000a85.** Run release-1 cloned that commit into an empty build folder and ran
 `make signoff THREADS=8 SIGNOFF_ARGS=--release` with an empty HOME. In 185.5 minutes it synthesized the RTL, ran the
@@ -30,8 +31,8 @@ with their read-back check, the release from a clean checkout, and the Murphi mo
 The RTL is frozen at commit 6d147a4. The range table went from 24 to 16 entries there, because synthesis had given
 about twice the planned cells and 16 is the count of the accepted range nearest the plan. Two assertions that judged
 random start states before the reset now wait for it. Synthesis gives 101,845 cells (14,455 registers) and
-15,071.7 um2. At 52% utilization with scan flops the outline is 149.688 um wide and 209.520 um tall (ratio 1.400,
-31,363 um2), within the locked goals of at most 31,961 um2 and a ratio of 1.39 to 1.41. The plan's floorplan section
+15,071.7 um2 (synth-3 at 9e081b2; release-1 at 4000a85 gave the same). At 52% utilization with scan flops the outline
+is 149.688 um wide and 209.520 um tall (ratio 1.400, 31,363 um2; final-4 and release-1), within the locked goals of at most 31,961 um2 and a ratio of 1.39 to 1.41. The plan's floorplan section
 gives the derivation and a table of cells per unit. From the freeze on, an RTL change needs a reason from a report, a
 review finding or a failing test.
 
