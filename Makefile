@@ -73,13 +73,15 @@ early: $(BUILD)/synth.v
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j $(THREADS)
 
 # The hand-off views are built before the run, which compares the committed ones with them. The project's own
-# checks run also where the sign-off command fails, and then the target fails. The sign-off run keeps to
-# SIGNOFF_JOBS parallel tools, since two equivalence runs beside the main one take about 48 GB; a release is
-# 'make signoff SIGNOFF_ARGS=--release'.
-SIGNOFF_JOBS ?= 3
+# checks run also where the sign-off command fails, and then the target fails. The sign-off command's own process
+# grows to about 28 GB, and each parallel tool beside it (equivalence and RTL builds) takes about 10 GB more, so the
+# run keeps to one tool at a time on a 48 GB machine. The machine's used memory is sampled during the run and its peak
+# printed. A release is 'make signoff SIGNOFF_ARGS=--release'.
+SIGNOFF_JOBS ?= 1
 
 signoff: final power-sources handoff
-	status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
+	status=0; sh scripts/memory_peak.sh $(BUILD)/signoff_memory.txt \
+		signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=$$?; \
 	$(MAKE) -k project-checks || status=1; \
 	exit $$status
 
