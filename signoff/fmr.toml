@@ -2,6 +2,11 @@ include = ["signoff/fmr.limits.toml", "signoff/fmr.sources.toml"]
 design = "design.json"
 patience = 3
 
+# The workload whose activity gives power: the triple-write run, or another bench run for a light-load figure
+# (signoff run ... -D workload=read_throughput).
+[vars]
+workload = "write_workload"
+
 [files]
 synth = "build/fmr/synth.v"
 def = "build/fmr/final/final.def"
@@ -64,7 +69,7 @@ reason = "test mode bypasses the synchronizer, so that the tester drives the res
 # the 128x64 reach the planned 2 mW and 4 mW with that, so only the 256x32 gets the difference to 4 mW.
 [power]
 mode = "func"
-workload = "test=write_workload"
+workload = "test=$workload"
 macro_mw = { fakeram7_256x32 = 1.2 }
 
 # STRUCTURE
