@@ -52,13 +52,19 @@ $(HANDOFF_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(SDC_SHARED) $(HAND
 	grep '^handoff sdc' $(HANDOFF_DIR)/logs/sdc_$*.log
 
 # TIMING MODELS
-# One session a corner writes a model of each mode; the three are then merged into the corner's file.
+# One session a corner writes a model of each mode, and a hold model of a mode with hold exceptions to internal pins;
+# they are then merged into the corner's file, with the block's derates put into the delay arcs.
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SDC) $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DB) scripts/handoff_liberty.tcl \
 		scripts/handoff_liberty.py scripts/handoff_parasitics.tcl flow/settings.tcl
+	rm -f $(HANDOFF_DIR)/models/$(DESIGN)_$*_*.lib
 	$(call handoff_session,liberty,liberty_$*,HANDOFF_CORNER=$(call handoff_upper,$*))
+	grep '^handoff liberty' $(HANDOFF_DIR)/logs/liberty_$*.log || true
 	python3 scripts/handoff_liberty.py --corner $(call handoff_upper,$*) \
 		--conditions $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(call handoff_upper,$*)_nldm_220123.lib \
-		$(foreach mode,$(HANDOFF_MODES),--$(mode) $(HANDOFF_DIR)/models/$(DESIGN)_$*_$(mode).lib) --out $@
+		--sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc \
+		$(foreach mode,$(HANDOFF_MODES),--$(mode) $(HANDOFF_DIR)/models/$(DESIGN)_$*_$(mode).lib \
+			$$(test -f $(HANDOFF_DIR)/models/$(DESIGN)_$*_$(mode)_hold.lib && \
+			echo --$(mode)-hold $(HANDOFF_DIR)/models/$(DESIGN)_$*_$(mode)_hold.lib)) --out $@
 
 # READ-BACK CHECK
 # The routed block is timed once with the functional hand-off SDC, its port budgets set to zero at the ports; the
