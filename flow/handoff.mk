@@ -67,26 +67,39 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SDC) $(HANDOFF_DIR)/$(DESIGN).spef $(H
 			echo --$(mode)-hold $(HANDOFF_DIR)/models/$(DESIGN)_$*_$(mode)_hold.lib)) --out $@
 
 # READ-BACK CHECK
-# The routed block is timed once with the functional hand-off SDC, its port budgets set to zero at the ports; the
-# views are then loaded on their own and must agree with it. The broken run changes one port's arcs in the SS
-# Liberty and passes only if the check fails on exactly that.
+# The routed block is timed in one session for each corner and mode, with that mode's hand-off SDC and its port
+# budgets set to zero at the ports. Each mode's arcs of each corner's view are then timed alone in the same way, and
+# must agree with it. The broken run changes one port's arcs in the SS and FF Liberty and passes only if the check
+# fails on exactly that, at both corners.
 HANDOFF_CHECK_DIR := $(HANDOFF_DIR)/check
-HANDOFF_FIGURES := $(HANDOFF_CHECK_DIR)/routed.txt
+HANDOFF_CHECK_RUNS := $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(corner)_$(mode)))
+HANDOFF_FIGURES := $(foreach run,$(HANDOFF_CHECK_RUNS),$(HANDOFF_CHECK_DIR)/routed_$(run).txt)
 
-$(HANDOFF_FIGURES): $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DB) \
-		scripts/handoff_timing.tcl scripts/handoff_parasitics.tcl flow/settings.tcl
+$(HANDOFF_CHECK_DIR)/routed_%.txt: $(HANDOFF_SDC) $(HANDOFF_DIR)/$(DESIGN).spef $(HANDOFF_DB) scripts/handoff_timing.tcl \
+		scripts/handoff_commands.tcl scripts/handoff_parasitics.tcl flow/settings.tcl
 	mkdir -p $(HANDOFF_CHECK_DIR)
-	$(call handoff_session,timing,timing,HANDOFF_CHECK_FIGURES=$(abspath $@) \
-		HANDOFF_CHECK_SDC=$(abspath $(HANDOFF_CHECK_DIR))/check.sdc)
-	grep '^handoff timing' $(HANDOFF_DIR)/logs/timing.log
+	$(call handoff_session,timing,timing_$*,HANDOFF_CORNER=$(call handoff_upper,$(firstword $(subst _, ,$*))) \
+		HANDOFF_MODE=$(lastword $(subst _, ,$*)) HANDOFF_CHECK_FIGURES=$(abspath $@) \
+		HANDOFF_CHECK_SDC=$(abspath $(HANDOFF_CHECK_DIR))/check_$*.sdc)
+	grep '^handoff timing' $(HANDOFF_DIR)/logs/timing_$*.log
 
 # $(call handoff_check,VIEWS,LOG)
-handoff_check = RESULTS=$(abspath $(BUILD)) HANDOFF_VIEWS=$(abspath $(1)) HANDOFF_CHECK_FIGURES=$(abspath $(HANDOFF_FIGURES)) \
-	HANDOFF_CHECK_SDC=$(abspath $(HANDOFF_CHECK_DIR))/check.sdc HANDOFF_REFERENCE_NETLIST=$(abspath $(BUILD)/final/final.v) \
-	HANDOFF_CHECK_WORK=$(abspath $(basename $(2))) \
+handoff_check = work=$(abspath $(basename $(2)))_timing && rm -rf $$work && mkdir -p $$work && \
+	for run in $(HANDOFF_CHECK_RUNS); do \
+		corner=$${run%_*} && mode=$${run\#*_} && \
+		python3 scripts/handoff_liberty.py --select $(1)/$(DESIGN)_$$corner.lib $$mode --out $$work/view_$$run.lib \
+			> $$work/view_$$run.log && \
+		RESULTS=$(abspath $(BUILD)) HANDOFF_CHECK_WORK=$$work/view_$$run HANDOFF_VIEW_LIBERTY=$$work/view_$$run.lib \
+		HANDOFF_CHECK_FIGURES=$(abspath $(HANDOFF_CHECK_DIR))/routed_$$run.txt \
+		HANDOFF_CHECK_SDC=$(abspath $(HANDOFF_CHECK_DIR))/check_$$run.sdc HANDOFF_VIEW_FIGURES=$$work/view_$$run.txt \
+		$(call run_layout,scripts/handoff_view_timing.tcl,$$work/view_timing_$$run.log) > /dev/null || \
+		{ echo "handoff check: timing of the $$corner view in mode $$mode failed, see $$work"; exit 1; }; \
+	done && \
+	RESULTS=$(abspath $(BUILD)) HANDOFF_VIEWS=$(abspath $(1)) HANDOFF_CHECK_DIR=$(abspath $(HANDOFF_CHECK_DIR)) \
+	HANDOFF_REFERENCE_NETLIST=$(abspath $(BUILD)/final/final.v) HANDOFF_CHECK_WORK=$$work \
 	$(call run_layout,scripts/handoff_check.tcl,$(2)) > /dev/null
 
-handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
+handoff-check: $(HANDOFF_VIEWS) $(HANDOFF_FIGURES) scripts/handoff_view_timing.tcl scripts/handoff_check.tcl
 	$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR)/check.log) || \
 		{ grep -E '^FAIL|^handoff check|Error' $(HANDOFF_CHECK_DIR)/check.log; exit 1; }
 	grep -E '^PASS|^note|^handoff check' $(HANDOFF_CHECK_DIR)/check.log
@@ -95,9 +108,13 @@ handoff-check-broken: $(HANDOFF_VIEWS) $(HANDOFF_FIGURES)
 	rm -rf $(HANDOFF_CHECK_DIR)/broken $(HANDOFF_CHECK_DIR)/broken.log
 	mkdir -p $(HANDOFF_CHECK_DIR)/broken
 	for view in $(notdir $(HANDOFF_VIEWS)); do ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_CHECK_DIR)/broken/$$view; done
-	rm $(HANDOFF_CHECK_DIR)/broken/$(DESIGN)_ss.lib
-	sed -f tests/cases/handoff_broken_arc.sed $(HANDOFF_DIR)/$(DESIGN)_ss.lib > $(HANDOFF_CHECK_DIR)/broken/$(DESIGN)_ss.lib
-	! cmp -s $(HANDOFF_DIR)/$(DESIGN)_ss.lib $(HANDOFF_CHECK_DIR)/broken/$(DESIGN)_ss.lib
-	! $(call handoff_check,$(HANDOFF_CHECK_DIR)/broken,$(HANDOFF_CHECK_DIR)/broken.log)
-	grep -E '^FAIL liberty ss: .*req0_tvalid setup' $(HANDOFF_CHECK_DIR)/broken.log
+	for corner in ss ff; do \
+		rm $(HANDOFF_CHECK_DIR)/broken/$(DESIGN)_$$corner.lib && \
+		sed -f tests/cases/handoff_broken_arc.sed $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib > $(HANDOFF_CHECK_DIR)/broken/$(DESIGN)_$$corner.lib && \
+		! cmp -s $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib $(HANDOFF_CHECK_DIR)/broken/$(DESIGN)_$$corner.lib || exit 1; \
+	done
+	! { $(call handoff_check,$(HANDOFF_CHECK_DIR)/broken,$(HANDOFF_CHECK_DIR)/broken.log); }
+	grep -E '^FAIL liberty ss: func, .*req0_tvalid (setup|hold)' $(HANDOFF_CHECK_DIR)/broken.log
+	grep -E '^FAIL liberty ff: func, .*req0_tvalid (setup|hold)' $(HANDOFF_CHECK_DIR)/broken.log
+	! grep -E '^FAIL liberty tt' $(HANDOFF_CHECK_DIR)/broken.log
 	grep '^handoff check: FAIL' $(HANDOFF_CHECK_DIR)/broken.log

@@ -13,24 +13,35 @@ proc verdict {pass text} {
 }
 
 # REFERENCE
-# Outline, keep-out, ports and slacks of the routed block, from its own timing run.
-set skipped {}
-set channel [open $::env(HANDOFF_CHECK_FIGURES)]
-foreach line [split [read $channel] \n] {
-    if {$line eq ""} {
-        continue
+# Outline, keep-out and ports of the routed block, and its slacks in each corner and mode, from its own timing runs.
+set corners {ss tt ff}
+set modes {func shift capture}
+proc read_figures {file} {
+    set slacks {}
+    set channel [open $file]
+    foreach line [split [read $channel] \n] {
+        switch [lindex $line 0] {
+            "" {}
+            die { set ::die [lrange $line 1 4] }
+            keepout { dict set ::keepout [lindex $line 1] [lrange $line 2 5] }
+            port { dict set ::ports [lindex $line 1] [lindex $line 2] }
+            slack { dict set slacks [lindex $line 1] [lrange $line end-1 end] }
+            default { error "unknown line in $file: $line" }
+        }
     }
-    switch [lindex $line 0] {
-        die { set die [lrange $line 1 4] }
-        keepout { dict set keepout [lindex $line 1] [lrange $line 2 5] }
-        port { dict set ports [lindex $line 1] [lindex $line 2] }
-        slack { dict set slacks [lindex $line 1] [lrange $line 2 3] }
-        skip { dict set skipped [lindex $line 1] [lindex $line 2] }
-        default { error "unknown line in the reference figures: $line" }
+    close $channel
+    if {![dict size $slacks]} {
+        error "$file has no slacks"
+    }
+    return $slacks
+}
+foreach corner $corners {
+    foreach mode $modes {
+        set routed($corner,$mode) [read_figures $::env(HANDOFF_CHECK_DIR)/routed_${corner}_$mode.txt]
+        set modelled($corner,$mode) [read_figures $::env(HANDOFF_CHECK_WORK)/view_${corner}_$mode.txt]
     }
 }
-close $channel
-foreach name {die keepout ports slacks} {
+foreach name {die keepout ports} {
     if {![info exists $name]} {
         error "the reference figures have no $name"
     }
@@ -166,91 +177,47 @@ foreach corner {ss tt ff} {
 }
 
 # TIMING AGAINST THE ROUTED BLOCK
-# The block as one cell of the SS model, in a scene of its own, in a wrapper of its ports, under the check SDC of the routed run. The model
-# carries the arcs of the shift and capture modes against test_clk too, which a timer without Liberty modes applies as
-# well; they are cut from clk here, so that the functional arcs alone are compared. The derates on the macros' library
-# cells are left out, as the model has no such cells.
-set buses {}
-set scalars {}
-dict for {name direction} $ports {
-    if {[regexp {^(.*)\[([0-9]+)\]$} $name whole base bit]} {
-        dict set buses $base direction $direction
-        dict set buses $base high [expr {[dict exists $buses $base high] ? max($bit, [dict get $buses $base high]) : $bit}]
-    } else {
-        dict set scalars $name $direction
+# Each view was timed in a session of its own, one mode's arcs at a time, in a wrapper of the block's ports under
+# the mode's check SDC, as the routed block was at the same corner. Both runs budget every port at zero against its
+# clock port. Each port's worst setup and hold slack must agree; a slack that one run has and the other not is a
+# finding too.
+foreach corner $corners {
+    foreach mode $modes {
+        set compared 0
+        set unconstrained 0
+        set worst 0.0
+        set worst_text "none"
+        set mismatched {}
+        dict for {name figures} $routed($corner,$mode) {
+            if {![dict exists $modelled($corner,$mode) $name]} {
+                lappend mismatched "$name (not timed)"
+                continue
+            }
+            foreach side {setup hold} figure $figures model [dict get $modelled($corner,$mode) $name] {
+                if {$figure eq "INF" && $model eq "INF"} {
+                    incr unconstrained
+                    continue
+                }
+                if {$figure eq "INF" || $model eq "INF"} {
+                    lappend mismatched "$name $side $model/$figure"
+                    continue
+                }
+                incr compared
+                set difference [expr {abs($model - $figure)}]
+                if {$difference > $worst} {
+                    set worst $difference
+                    set worst_text [format "%s %s %.2f against %.2f" $name $side $model $figure]
+                }
+                if {$difference > $tolerance} {
+                    lappend mismatched [format "%s %s %.2f/%.2f" $name $side $model $figure]
+                }
+            }
+        }
+        verdict [expr {$compared > 0 && ![llength $mismatched]}] [format \
+            "liberty %s: %s, %d slacks within %.0f ps of the routed block, %d unconstrained in both, worst %.2f ps (%s), apart %s" \
+            $corner $mode $compared $tolerance $unconstrained $worst $worst_text [listed [llength $mismatched] $mismatched]]
     }
 }
-set names [lsort [concat [dict keys $buses] [dict keys $scalars]]]
-set wrapper "module ${design}_wrapper ([join $names {, }]);\n"
-dict for {base bus} $buses {
-    append wrapper "  [dict get $bus direction] \[[dict get $bus high]:0\] $base;\n"
-}
-dict for {name direction} $scalars {
-    append wrapper "  $direction $name;\n"
-}
-append wrapper "  $design u_$design ([join [lmap name $names { string cat .$name ($name) }] {, }]);\nendmodule\n"
-set wrapper_file $::env(HANDOFF_CHECK_WORK)_wrapper.v
-set channel [open $wrapper_file w]
-puts $channel $wrapper
-close $channel
-read_verilog $wrapper_file
-link_design ${design}_wrapper
-set_mode check
-define_scene ss -mode check -liberty ${design}_ss
-
-set channel [open $::env(HANDOFF_CHECK_SDC)]
-set text [read $channel]
-close $channel
-set model_sdc $::env(HANDOFF_CHECK_WORK)_model.sdc
-set channel [open $model_sdc w]
-set command ""
-foreach line [split $text \n] {
-    append command $line \n
-    if {[info complete $command]} {
-        if {![string match "*get_lib_cells*" $command]} {
-            puts -nonewline $channel $command
-        }
-        set command ""
-    }
-}
-close $channel
-read_sdc $model_sdc
-set_false_path -from [get_clocks clk] -to [get_clocks test_clk]
-set_false_path -from [get_clocks test_clk] -to [get_clocks clk]
-set inputs [lsearch -all -inline -not [lmap port [all_inputs] { get_full_name $port }] *clk]
-set_input_delay 0 -clock clk [get_ports $inputs]
-set_output_delay 0 -clock clk [all_outputs]
-
-set compared 0
-set worst 0.0
-set worst_text ""
-set mismatched {}
-dict for {name figures} $slacks {
-    set port [get_ports $name]
-    foreach side {setup hold} figure $figures property {slack_max slack_min} {
-        set model [get_property $port $property]
-        if {$figure eq "INF" && $model eq "INF"} {
-            continue
-        }
-        if {$figure eq "INF" || $model eq "INF"} {
-            lappend mismatched "$name $side $figure/$model"
-            continue
-        }
-        incr compared
-        set difference [expr {abs($model - $figure)}]
-        if {$difference > $worst} {
-            set worst $difference
-            set worst_text [format "%s %s %.2f against %.2f" $name $side $model $figure]
-        }
-        if {$difference > $tolerance} {
-            lappend mismatched [format "%s %s %.2f/%.2f" $name $side $model $figure]
-        }
-    }
-}
-puts "note: [dict size $skipped] ports left out of the comparison: [lsort -dictionary [dict keys $skipped]]"
-verdict [expr {$compared > 0 && ![llength $mismatched]}] [format \
-    "liberty ss: %d port slacks within %.0f ps of the routed block, worst %.2f ps (%s), apart %s" \
-    $compared $tolerance $worst $worst_text [listed [llength $mismatched] $mismatched]]
 
 puts "handoff check: [expr {$failures ? "FAIL, $failures findings" : "PASS"}]"
 exit [expr {$failures ? 1 : 0}]
