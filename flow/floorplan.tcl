@@ -68,6 +68,7 @@ proc build_floorplan {core_area} {
     initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site $site
     source $platform_dir/openRoad/make_tracks.tcl
     set keepout [make_keepout $width $height]
+    make_monitor_access $keepout $height
     place_macro_rows $width $height $keepout
     cut_keepout_rows $keepout
     place_taps
@@ -200,6 +201,32 @@ proc make_keepout {width height} {
     return $box
 }
 
+# MONITOR ACCESS
+# The square's top layers, the well and the corridor to the north edge are obstructed before the grid is built, so
+# that the straps stop short of them and the router keeps out of the well and the corridor.
+proc make_monitor_access {box height} {
+    global monitor_supply_layers monitor_well_side monitor_well_layers monitor_corridor_width monitor_corridor_layers \
+        dbu block
+    lassign $box x0 y0 x1 y1
+    foreach layer $monitor_supply_layers {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1
+    }
+    set center_x [expr {($x0 + $x1) / 2}]
+    set well_half [expr {round($monitor_well_side * $dbu / 2)}]
+    set corridor_half [expr {round($monitor_corridor_width * $dbu / 2)}]
+    set well [list [expr {$center_x - $well_half}] [expr {$y1 - 2 * $well_half}] [expr {$center_x + $well_half}] $y1]
+    set corridor [list [expr {$center_x - $corridor_half}] $y1 [expr {$center_x + $corridor_half}] \
+        [expr {round($height * $dbu)}]]
+    foreach layer $monitor_well_layers {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$well
+    }
+    foreach layer $monitor_corridor_layers {
+        odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$corridor
+    }
+    puts [format "monitor well %.3f %.3f %.3f %.3f" {*}[lmap value $well { microns $value }]]
+    puts [format "monitor corridor %.3f %.3f %.3f %.3f" {*}[lmap value $corridor { microns $value }]]
+}
+
 proc cut_keepout_rows {box} {
     global block rail_width grid_rails dbu
     set spacing [tcl::mathfunc::max {*}[lmap layer $grid_rails { [[ord::get_db_tech] findLayer $layer] getSpacing }]]
@@ -256,7 +283,14 @@ set used [expr {($cell_area + $macro_area + $taps) / ($width * $height)}]
 puts [format "outline %.3f x %.3f um, core %.1f um2, taps %.1f um2, utilization %.2f%%" $width $height [expr {$width * $height}] $taps [expr {100 * $used}]]
 
 # POWER GRID
+# Once the straps are cut at the square, its M8 and M9 obstructions come off again. No signal uses those layers, and
+# the router would hold the strap ends to wide-metal spacing against them.
 source [file join $root flow pdn.tcl]
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] in $monitor_supply_layers} {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
 file mkdir $results/floorplan
 foreach net {VDD VSS} {
     check_power_grid -net $net -floorplanning -error_file $results/floorplan/grid_$net.rpt

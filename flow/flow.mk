@@ -7,7 +7,7 @@ LAYOUT_SDC := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
 LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SETTINGS)
-PLACE_INPUTS := $(BUILD)/floorplan/floorplan.odb flow/place.tcl $(SCAN_SCRIPTS) $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
+PLACE_INPUTS := $(BUILD)/floorplan/floorplan.odb flow/place.tcl flow/place_guides.tcl $(SCAN_SCRIPTS) $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
 CTS_INPUTS := $(BUILD)/place/place.odb flow/cts.tcl scripts/hold_share.tcl $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
 ROUTE_INPUTS := $(BUILD)/cts/cts.odb flow/route.tcl $(LAYOUT_SDC) $(LAYOUT_SETTINGS)
 ECO_INPUTS := $(BUILD)/route/route.odb flow/eco.tcl $(ROUTED_REPAIR) $(LAYOUT_SDC) $(LAYOUT_SETTINGS)

@@ -10,8 +10,14 @@ if {$scan_swap_script ne ""} {
 }
 
 # FIRST GLOBAL PLACEMENT
-# Only for the scan stitch, which orders the chains by location.
+# For the scan stitch, which orders the chains by location, and as the start of the timing-driven placement.
+source [file join $root flow place_guides.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set fences [place_lane_fences $block [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 global_placement -density $place_density -skip_io
+remove_lane_fences $fences
 if {$scan_stitch_script ne ""} {
     source $scan_stitch_script
 }
@@ -33,7 +39,7 @@ foreach port [get_ports -filter "direction == output"] {
 }
 
 # TIMING-DRIVEN GLOBAL PLACEMENT
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density
 estimate_parasitics -placement
 repair_design
 

@@ -86,6 +86,17 @@ set keepout_side 25.0
 set keepout_halo 2.0
 set keepout_layers {M1 M2 M3 M4}
 
+# Monitor access. The block's M8 and M9 straps stop at the square, so that the chip can bring the monitor's own supply
+# down from its bumps without touching the block's mesh. A well at the middle of the square's north side is also free
+# of the block's M5 to M7, for that supply's via stack and the monitor's signal pins, and a corridor on M7 runs from
+# the well to the north edge for the signals. The corridor passes between lane 1's descriptor SRAMs and its node-group
+# SRAM. It takes one vertical layer only, so that the block's wires still cross it on M2 to M6.
+set monitor_supply_layers {M8 M9}
+set monitor_well_side 6.0
+set monitor_well_layers {M5 M6 M7}
+set monitor_corridor_width 2.0
+set monitor_corridor_layers {M7}
+
 # Pins: west edge from south to north, east edge from south to north, as shares of the height.
 set pin_layers {M4 M6}
 set west_pins {
@@ -122,7 +133,14 @@ set grid_cut_pitch {M6 0.078 M8 0.114}
 set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
-set place_density 0.62
+# Lane guides for the first placement: name pattern of each lane's units, and its band as shares of the height. The
+# search for a logic cell's lane stops at nets of more pins than the fan-out given, such as resets and selects.
+set lane_patterns {lane0 u_lane0_* lane1 u_lane1_*}
+set lane_bands {lane0 {0.00 0.32} lane1 {0.68 1.00}}
+set lane_guide_fanout 16
+# The trackers' slot logic is the most wire-hungry part of the die, and a target of 0.62 left it crowded enough that
+# global routing ran over the reserved capacity in their bands; 0.56 with routability-driven placement halved that.
+set place_density 0.56
 set output_buffer BUFx4_ASAP7_75t_L
 set routing_adjustment 0.25
 set signal_layers M2-M7

@@ -24,6 +24,36 @@ proc overlaps {box x0 y0 x1 y1} {
     expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
 
+# Supply shapes in an area that reach one of the layers, vias by their two layers.
+proc supply_shapes {x0 y0 x1 y1 layers} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {![overlaps $box $x0 $y0 $x1 $y1]} {
+                    continue
+                }
+                if {[$box isVia]} {
+                    set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+                    set box_layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+                } else {
+                    set box_layers [list [[$box getTechLayer] getName]]
+                }
+                foreach layer $box_layers {
+                    if {$layer in $layers} {
+                        incr count
+                        break
+                    }
+                }
+            }
+        }
+    }
+    return $count
+}
+
 set die [$block getDieArea]
 set width [microns [$die dx]]
 set height [microns [$die dy]]
@@ -96,32 +126,40 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $intruders] == 0}] "keep-out: [llength $intruders] instances inside [lrange $intruders 0 4]"
 
-set grid_shapes 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND}} {
-        continue
-    }
-    foreach wire [$net getSWires] {
-        foreach box [$wire getWires] {
-            if {![overlaps $box $keep_x0 $keep_y0 $keep_x1 $keep_y1]} {
-                continue
-            }
-            if {[$box isVia]} {
-                set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
-                set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
-            } else {
-                set layers [list [[$box getTechLayer] getName]]
-            }
-            foreach layer $layers {
-                if {$layer in $keepout_layers} {
-                    incr grid_shapes
-                    break
-                }
+set grid_shapes [supply_shapes $keep_x0 $keep_y0 $keep_x1 $keep_y1 $keepout_layers]
+verdict [expr {$grid_shapes == 0}] "keep-out: $grid_shapes supply shapes on [join $keepout_layers {, }]"
+
+# MONITOR ACCESS
+# The square is free of the block's M8 and M9, the well at the middle of its north side free of the block's M5 to M7,
+# and the corridor from there to the north edge free of its M7. No supply shape lies there, and the well and the
+# corridor carry obstructions that keep the router out; M8 and M9 carry no signals anyway.
+set well_half [expr {round($monitor_well_side * $dbu / 2)}]
+set corridor_half [expr {round($monitor_corridor_width * $dbu / 2)}]
+set keep_center_x [expr {($keep_x0 + $keep_x1) / 2}]
+set access [list \
+    square $monitor_supply_layers [list $keep_x0 $keep_y0 $keep_x1 $keep_y1] \
+    well $monitor_well_layers [list [expr {$keep_center_x - $well_half}] [expr {$keep_y1 - 2 * $well_half}] \
+        [expr {$keep_center_x + $well_half}] $keep_y1] \
+    corridor $monitor_corridor_layers [list [expr {$keep_center_x - $corridor_half}] $keep_y1 \
+        [expr {$keep_center_x + $corridor_half}] [$die yMax]]]
+
+foreach {part layers area} $access {
+    lassign $area x0 y0 x1 y1
+    foreach layer [expr {$part eq "square" ? {} : $layers}] {
+        set blocked 0
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= $x0 && [$box yMin] <= $y0
+                && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+                set blocked 1
             }
         }
+        verdict $blocked [format "monitor %s %.3f %.3f %.3f %.3f: routing blockage on %s" $part \
+            [microns $x0] [microns $y0] [microns $x1] [microns $y1] $layer]
     }
+    set shapes [supply_shapes $x0 $y0 $x1 $y1 $layers]
+    verdict [expr {$shapes == 0}] "monitor $part: $shapes shapes of the block on [join $layers {, }]"
 }
-verdict [expr {$grid_shapes == 0}] "keep-out: $grid_shapes supply shapes on [join $keepout_layers {, }]"
 
 # PINS
 # Each signal port lies on its edge, in its group's stretch of the height, on the pin layers.

@@ -41,6 +41,56 @@ foreach layer $keepout_layers {
 }
 lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
 
+# MONITOR ACCESS
+# The well on M5 to M7 and the corridor on M7, as the floorplan obstructed them, stay open in the abstract.
+set access_holes {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [[$box getTechLayer] getName]
+    if {$layer in $monitor_well_layers} {
+        dict lappend access_holes $layer [box_list $box]
+    }
+}
+foreach layer $monitor_well_layers {
+    set expected [expr {$layer in $monitor_corridor_layers ? 2 : 1}]
+    if {![dict exists $access_holes $layer] || [llength [dict get $access_holes $layer]] != $expected} {
+        error "the monitor's well or corridor is not obstructed on $layer"
+    }
+}
+
+# The die less the holes, as rectangles: in each band between the holes' edges in y, the stretches in x that no hole
+# crossing the whole band covers.
+proc die_less {die holes} {
+    lassign $die die_x0 die_y0 die_x1 die_y1
+    set edges [list $die_y0 $die_y1]
+    foreach hole $holes {
+        lappend edges [lindex $hole 1] [lindex $hole 3]
+    }
+    set edges [lsort -integer -unique $edges]
+    set rects {}
+    foreach y0 [lrange $edges 0 end-1] y1 [lrange $edges 1 end] {
+        set cuts {}
+        foreach hole $holes {
+            lassign $hole x0 hole_y0 x1 hole_y1
+            if {$hole_y0 <= $y0 && $hole_y1 >= $y1} {
+                lappend cuts [list $x0 $x1]
+            }
+        }
+        set x $die_x0
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut x0 x1
+            if {$x0 > $x} {
+                lappend rects [list $x $y0 $x0 $y1]
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < $die_x1} {
+            lappend rects [list $x $y0 $die_x1 $y1]
+        }
+    }
+    return $rects
+}
+
 # SIGNAL PINS
 set pins {}
 foreach bterm [$block getBTerms] {
@@ -129,17 +179,20 @@ foreach name {VDD VSS} {
     puts $channel "  END $name"
 }
 
-# Routing layers under the straps are closed over the whole block, the keep-out layers around the monitor's box only.
+# Routing layers under the straps are closed over the whole block but for the monitor's way out: the keep-out layers
+# around the monitor's square, M5 to M7 around its well, and M7 around its corridor too.
 puts $channel "  OBS"
 foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     puts $channel "    LAYER $layer ;"
     if {$layer in $keepout_layers} {
-        puts $channel "      [rect [list $die_x0 $die_y0 $die_x1 $hole_y0]]"
-        puts $channel "      [rect [list $die_x0 $hole_y1 $die_x1 $die_y1]]"
-        puts $channel "      [rect [list $die_x0 $hole_y0 $hole_x0 $hole_y1]]"
-        puts $channel "      [rect [list $hole_x1 $hole_y0 $die_x1 $hole_y1]]"
+        set holes [list $hole]
+    } elseif {$layer in $monitor_well_layers} {
+        set holes [dict get $access_holes $layer]
     } else {
-        puts $channel "      [rect $die]"
+        set holes {}
+    }
+    foreach box [die_less $die $holes] {
+        puts $channel "      [rect $box]"
     }
 }
 puts $channel "  END"
@@ -147,5 +200,6 @@ puts $channel "END $design"
 puts $channel ""
 puts $channel "END LIBRARY"
 close $channel
-puts [format "handoff lef: %d signal pins, keep-out %s %s %s %s open on %s" [dict size $pins] \
-    [microns $hole_x0] [microns $hole_y0] [microns $hole_x1] [microns $hole_y1] [join $keepout_layers {, }]]
+puts [format "handoff lef: %d signal pins, keep-out %s %s %s %s open on %s, monitor well open on %s" \
+    [dict size $pins] [microns $hole_x0] [microns $hole_y0] [microns $hole_x1] [microns $hole_y1] \
+    [join $keepout_layers {, }] [join $monitor_well_layers {, }]]

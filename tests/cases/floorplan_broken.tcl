@@ -1,6 +1,7 @@
 # FAULTS
 # Edits to a placed design, each of which the floorplan check must report: a descriptor SRAM turned over, a cell
-# moved into the keep-out, and a request port moved to the north edge on M5.
+# moved into the keep-out, a request port moved to the north edge on M5, and a VDD strap on M7 in the monitor's
+# corridor.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -28,3 +29,9 @@ set x [expr {[$die dx] / 2}]
 odb::dbBox_create $pin [[ord::get_db_tech] findLayer M5] [expr {$x - $half}] [expr {[$die yMax] - 4 * $half}] \
     [expr {$x + $half}] [$die yMax]
 $pin setPlacementStatus PLACED
+
+set strap [odb::dbSWire_create [$block findNet VDD] ROUTED]
+set x [expr {round(0.4 * [$die dx])}]
+set half [expr {round(0.272 * $dbu)}]
+odb::dbSBox_create $strap [[ord::get_db_tech] findLayer M7] [expr {$x - $half}] [expr {round(0.9 * [$die dy])}] \
+    [expr {$x + $half}] [expr {round(0.95 * [$die dy])}] STRIPE
