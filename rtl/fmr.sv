@@ -259,6 +259,7 @@ module fmr
   ) u_range_table (
     .clk         (group_clk[GROUP_RANGE_TABLE]),
     .reset_in    (reset),
+    .scan_en     (scan_en),
     .write       (boundary_write),
     .write_index (boundary_index),
     .write_data  (boundary_data),
@@ -476,6 +477,7 @@ module fmr
   ) u_config (
     .clk            (group_clk[GROUP_CONFIG]),
     .reset_in       (reset),
+    .scan_en        (scan_en),
     .request        (config_request),
     .done           (config_done),
     .older_pending  (older_pending),

@@ -6,6 +6,7 @@ module fmr_config
 ) (
   input  logic            clk,
   input  logic            reset_in,
+  input  logic            scan_en,
 
   // PACKET FROM LANE 0
   input  config_request_t request,
@@ -66,6 +67,11 @@ module fmr_config
   logic [47:0]     read_data;
   logic [47:0]     read_value;
   logic            access;
+  logic            packet_load;
+  logic            epoch_write;
+  logic            epoch_enable;
+  logic            capture;
+  logic            epoch_clk;
 
   always_ff @(posedge clk) begin
     reset_q <= reset_in;
@@ -107,16 +113,18 @@ module fmr_config
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (state == CONFIG_IDLE && request.valid) begin
-      write <= request.write;
-      table_number <= request.address[15:12];
-      index <= request.address[11:0];
-      data <= request.data[45:0];
-      opcode <= request.opcode;
-      tag <= request.tag;
-    end
-  end
+  // PACKET REGISTERS
+  assign packet_load = state == CONFIG_IDLE && request.valid;
+
+  fmr_gated_register #(
+    .WIDTH (75)
+  ) u_packet (
+    .clk     (clk),
+    .enable  (packet_load),
+    .scan_en (scan_en),
+    .d       ({request.write, request.address, request.data[45:0], request.opcode, request.tag}),
+    .q       ({write, table_number, index, data, opcode, tag})
+  );
 
   assign done = state == CONFIG_RESPOND && inject_ready;
 
@@ -139,10 +147,21 @@ module fmr_config
   assign health_value = data[0];
   assign health_write = access && write && table_number == TABLE_HEALTH && index < 12'd64;
 
-  always_ff @(posedge clk) begin
+  // EPOCH LENGTH
+  assign epoch_write = access && write && table_number == TABLE_EPOCH && index == 12'd0;
+  assign epoch_enable = reset_q || epoch_write;
+
+  fmr_clock_gate u_epoch_gate (
+    .clk     (clk),
+    .enable  (epoch_enable),
+    .scan_en (scan_en),
+    .gclk    (epoch_clk)
+  );
+
+  always_ff @(posedge epoch_clk) begin
     if (reset_q) begin
       epoch_length <= RESET_EPOCH;
-    end else if (access && write && table_number == TABLE_EPOCH && index == 12'd0) begin
+    end else begin
       epoch_length <= data[15:0];
     end
   end
@@ -192,11 +211,33 @@ module fmr_config
     endcase
   end
 
+  assign capture = state == CONFIG_CAPTURE;
+
+  fmr_gated_register #(
+    .WIDTH (48)
+  ) u_read_data (
+    .clk     (clk),
+    .enable  (capture),
+    .scan_en (scan_en),
+    .d       (write ? 48'd0 : read_value),
+    .q       (read_data)
+  );
+
+  // GATE CHECKS
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (state == CONFIG_CAPTURE) begin
-      read_data <= write ? 48'd0 : read_value;
+    if (reset_in) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen) begin
+      assert (packet_load || !(state == CONFIG_IDLE && request.valid));
+      assert (epoch_enable || (!reset_q && !(access && write && table_number == TABLE_EPOCH && index == 12'd0)));
+      assert (capture || state != CONFIG_CAPTURE);
     end
   end
+`endif
 
   // COMPLETION
   assign inject_valid = state == CONFIG_RESPOND;
