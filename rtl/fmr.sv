@@ -357,6 +357,7 @@ module fmr
     .count_clk       (group_clk[GROUP_LOAD_COUNTS]),
     .pick_clk        (group_clk[GROUP_PICK]),
     .reset_in        (reset),
+    .scan_en         (scan_en),
     .placed_valid    (placed_valid),
     .placed          (placed),
     .record          (record),

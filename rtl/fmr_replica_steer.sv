@@ -5,6 +5,7 @@ module fmr_replica_steer
   input  logic              count_clk,     // load counts, health and count events
   input  logic              pick_clk,      // lookup and pick stages
   input  logic              reset_in,
+  input  logic              scan_en,
 
   // FROM PLACEMENT
   input  logic [1:0]        placed_valid,
@@ -85,15 +86,68 @@ module fmr_replica_steer
     end
   end
 
-  always_ff @(posedge count_clk) begin
-    for (int node = 0; node < NODES; node++) begin
-      if (count_reset_q) begin
-        counts[node] <= 9'd0;
-      end else begin
-        counts[node] <= counts_next[node];
+  // NODE GROUPS
+  // Counts and health bits of four nodes share a gate, which opens at reset, at a count event
+  // or health write for any of the four, all decoded from registers.
+  localparam int GROUP_NODES = 4;
+  localparam int GROUPS = NODES / GROUP_NODES;
+
+  logic [GROUPS-1:0] group_enable;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    logic group_clk;
+
+    assign group_enable[group] = count_reset_q
+                                 || (picked_valid[0] && picked_node[0][5:2] == 4'(group))
+                                 || (picked_valid[1] && picked_node[1][5:2] == 4'(group))
+                                 || (now_finished[0].valid && now_finished[0].node[5:2] == 4'(group))
+                                 || (now_finished[1].valid && now_finished[1].node[5:2] == 4'(group))
+                                 || (now_increment.valid && now_increment.node[5:2] == 4'(group))
+                                 || (now_decrement.valid && now_decrement.node[5:2] == 4'(group))
+                                 || (health_write && config_node[5:2] == 4'(group));
+
+    fmr_clock_gate u_gate (
+      .clk     (count_clk),
+      .enable  (group_enable[group]),
+      .scan_en (scan_en),
+      .gclk    (group_clk)
+    );
+
+    for (genvar member = 0; member < GROUP_NODES; member++) begin : g_member
+      localparam int NODE = group * GROUP_NODES + member;
+
+      always_ff @(posedge group_clk) begin
+        if (count_reset_q) begin
+          counts[NODE] <= 9'd0;
+          health[NODE] <= 1'b1;
+        end else begin
+          counts[NODE] <= counts_next[NODE];
+          if (health_write && config_node == 6'(NODE)) begin
+            health[NODE] <= health_value;
+          end
+        end
       end
     end
   end
+
+  // GATE CHECKS
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge count_clk) begin
+    if (reset_in) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen) begin
+      for (int node = 0; node < NODES; node++) begin
+        if (!group_enable[node / GROUP_NODES]) begin
+          assert (counts_next[node] == counts[node]);
+          assert (!(health_write && config_node == 6'(node)));
+        end
+      end
+    end
+  end
+`endif
 
   // COUNT RANGE
   always_ff @(posedge count_clk) begin
@@ -105,14 +159,6 @@ module fmr_replica_steer
     end
   end
 
-  // HEALTH
-  always_ff @(posedge count_clk) begin
-    if (count_reset_q) begin
-      health <= '1;
-    end else if (health_write) begin
-      health[config_node] <= health_value;
-    end
-  end
 
   assign health_read = health[config_node];
   assign count_read = counts[config_node];
