@@ -383,6 +383,7 @@ module fmr
     .stream_clk    (group_clk[GROUP_STREAMS]),
     .reset_in      (reset),
     .port_reset    (port_reset),
+    .scan_en       (scan_en),
     .row_entry     (row_entry),
     .row_reserved  (record[0].valid || record[1].valid),
     .reissue_copy  (reissue_copy),

@@ -6,6 +6,7 @@ module fmr_egress_xbar
   input  logic                      stream_clk,    // stream queues and port registers
   input  logic                      reset_in,
   input  logic                      port_reset,    // synchronized reset, functional mode only
+  input  logic                      scan_en,
 
   // ROWS FROM STEERING
   input  entry_t                    row_entry [2],
@@ -67,11 +68,15 @@ module fmr_egress_xbar
     end
   end
 
-  always_ff @(posedge row_clk) begin
-    if (reissue_copy.valid) begin
-      holder <= reissue_copy;
-    end
-  end
+  fmr_gated_register #(
+    .WIDTH ($bits(entry_t))
+  ) u_holder (
+    .clk     (row_clk),
+    .enable  (reissue_copy.valid),
+    .scan_en (scan_en),
+    .d       (reissue_copy),
+    .q       (holder)
+  );
 
   // ROW INPUT
   logic row_in_valid;
@@ -107,9 +112,40 @@ module fmr_egress_xbar
   assign row_pop = window_free && !rows_empty;
   assign window_load = window_free && (row_in_valid || !rows_empty);
 
-  always_ff @(posedge row_clk) begin
-    if (row_write) begin
-      rows[row_write_pointer] <= row_in;
+  // The bypass test depends on the queue writes, which are too late for a gate enable, so a
+  // row's gates open on any incoming row at its pointer and the write condition stays behind them.
+  logic [ROW_DEPTH-1:0] row_enable;
+
+  for (genvar row = 0; row < ROW_DEPTH; row++) begin : g_row
+    logic first_clk;
+    logic second_clk;
+
+    assign row_enable[row] = row_in_valid && row_write_pointer == ROW_POINTER_BITS'(row);
+
+    fmr_clock_gate u_first_gate (
+      .clk     (row_clk),
+      .enable  (row_enable[row]),
+      .scan_en (scan_en),
+      .gclk    (first_clk)
+    );
+
+    fmr_clock_gate u_second_gate (
+      .clk     (row_clk),
+      .enable  (row_enable[row]),
+      .scan_en (scan_en),
+      .gclk    (second_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      if (row_write) begin
+        rows[row].first <= row_in.first;
+      end
+    end
+
+    always_ff @(posedge second_clk) begin
+      if (row_write) begin
+        rows[row].second <= row_in.second;
+      end
     end
   end
 
@@ -322,18 +358,58 @@ module fmr_egress_xbar
   logic [STREAMS-1:0]            port_valid;
   copy_t                         port_copy [STREAMS];
 
+  logic [STREAMS-1:0]            targeted;
+
+  // Any open entry with a copy left for the stream, from registers only.
+  always_comb begin
+    for (int stream = 0; stream < STREAMS; stream++) begin
+      targeted[stream] = 1'b0;
+      for (int source = 0; source < 4; source++) begin
+        entry_t entry;
+        entry = (source % 2 == 0) ? window[source / 2].first : window[source / 2].second;
+        for (int replica = 0; replica < REPLICAS; replica++) begin
+          if (window_valid[source / 2] && remaining[source / 2][source % 2][replica]
+              && entry.nodes[replica][1:0] == 2'(stream)) begin
+            targeted[stream] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
   for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
 
     logic [QUEUE_POINTER_BITS-1:0] second_pointer;
+    logic [QUEUE_POINTER_BITS-1:0] next_pointer;
+    logic [QUEUE_DEPTH-1:0]        queue_enable;
 
     assign second_pointer = queue_write_pointer[stream] + QUEUE_POINTER_BITS'(write_first[stream]);
+    assign next_pointer = queue_write_pointer[stream] + QUEUE_POINTER_BITS'(1);
 
-    always_ff @(posedge stream_clk) begin
-      if (write_first[stream]) begin
-        queues[stream][queue_write_pointer[stream]] <= copy_first[stream];
-      end
-      if (write_second[stream]) begin
-        queues[stream][second_pointer] <= copy_second[stream];
+    // QUEUE ENTRIES
+    // The write strobes come late out of the copy selection, so the two entries that a cycle
+    // can write open whenever a copy waits for the stream, and the strobes stay behind the gate.
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+      logic entry_clk;
+
+      assign queue_enable[entry] = targeted[stream]
+                                   && (queue_write_pointer[stream] == QUEUE_POINTER_BITS'(entry)
+                                       || next_pointer == QUEUE_POINTER_BITS'(entry));
+
+      fmr_clock_gate u_gate (
+        .clk     (stream_clk),
+        .enable  (queue_enable[entry]),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (write_first[stream] && queue_write_pointer[stream] == QUEUE_POINTER_BITS'(entry)) begin
+          queues[stream][entry] <= copy_first[stream];
+        end
+        if (write_second[stream] && second_pointer == QUEUE_POINTER_BITS'(entry)) begin
+          queues[stream][entry] <= copy_second[stream];
+        end
       end
     end
 
@@ -367,11 +443,15 @@ module fmr_egress_xbar
       end
     end
 
-    always_ff @(posedge stream_clk) begin
-      if (queue_pop[stream]) begin
-        port_copy[stream] <= queues[stream][queue_read_pointer[stream]];
-      end
-    end
+    fmr_gated_register #(
+      .WIDTH ($bits(copy_t))
+    ) u_port_copy (
+      .clk     (stream_clk),
+      .enable  (queue_pop[stream]),
+      .scan_en (scan_en),
+      .d       (queues[stream][queue_read_pointer[stream]]),
+      .q       (port_copy[stream])
+    );
 
     assign egr_tvalid[stream] = port_valid[stream] && !port_reset;
     assign egr_tdata[stream] = {26'd0,
@@ -408,7 +488,36 @@ module fmr_egress_xbar
 
     assign accepted[stream] = {accepted_valid, accepted_fields};
 
+`ifndef SYNTHESIS
+    bit stream_reset_seen = 1'b0;
+
+    always_ff @(posedge stream_clk) begin
+      if (reset_in) begin
+        stream_reset_seen <= 1'b1;
+      end
+      if (stream_reset_seen) begin
+        for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
+          assert (queue_enable[entry]
+                  || !(write_first[stream] && queue_write_pointer[stream] == QUEUE_POINTER_BITS'(entry)));
+          assert (queue_enable[entry]
+                  || !(write_second[stream] && second_pointer == QUEUE_POINTER_BITS'(entry)));
+        end
+      end
+    end
+`endif
+
   end
+
+  // GATE CHECKS
+`ifndef SYNTHESIS
+  always_ff @(posedge row_clk) begin
+    if (reset_seen) begin
+      for (int row = 0; row < ROW_DEPTH; row++) begin
+        assert (row_enable[row] || !(row_write && row_write_pointer == ROW_POINTER_BITS'(row)));
+      end
+    end
+  end
+`endif
 
   // IDLE
   always_comb begin
