@@ -7,6 +7,7 @@ module fmr_ingress
   input  logic            clk,
   input  logic            reset_in,
   input  logic            port_reset,       // synchronized reset, functional mode only
+  input  logic            scan_en,
 
   // REQUEST PORT
   input  logic            req_tvalid,
@@ -86,11 +87,37 @@ module fmr_ingress
   // REQUEST BUFFER
   assign accept = req_tvalid && req_tready;
 
+  logic [1:0] entry_write;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    assign entry_write[entry] = accept && write_pointer == 1'(entry);
+
+    fmr_gated_register #(
+      .WIDTH ($bits(request_t))
+    ) u_entry (
+      .clk     (clk),
+      .enable  (entry_write[entry]),
+      .scan_en (scan_en),
+      .d       (req_tdata[91:0]),
+      .q       (entries[entry])
+    );
+  end
+
+  // GATE CHECKS
+`ifndef SYNTHESIS
+  bit reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (accept) begin
-      entries[write_pointer] <= req_tdata[91:0];
+    if (reset_in) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        assert (entry_write[entry] || !(accept && write_pointer == 1'(entry)));
+      end
     end
   end
+`endif
 
   assign count_next = count + {1'b0, accept} - {1'b0, pop};
 
