@@ -388,13 +388,20 @@ module fmr_egress_xbar
 
     // QUEUE ENTRIES
     // The write strobes come late out of the copy selection, so the two entries that a cycle
-    // can write open whenever a copy waits for the stream, and the strobes stay behind the gate.
+    // can write open whenever a copy waits for the stream and the queue has room for it, and
+    // the strobes stay behind the gate.
+    logic first_room;
+    logic second_room;
+
+    assign first_room = queue_count[stream] != (QUEUE_POINTER_BITS + 1)'(QUEUE_DEPTH);
+    assign second_room = queue_count[stream] < (QUEUE_POINTER_BITS + 1)'(QUEUE_DEPTH - 1);
+
     for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
       logic entry_clk;
 
       assign queue_enable[entry] = targeted[stream]
-                                   && (queue_write_pointer[stream] == QUEUE_POINTER_BITS'(entry)
-                                       || next_pointer == QUEUE_POINTER_BITS'(entry));
+                                   && ((first_room && queue_write_pointer[stream] == QUEUE_POINTER_BITS'(entry))
+                                       || (second_room && next_pointer == QUEUE_POINTER_BITS'(entry)));
 
       fmr_clock_gate u_gate (
         .clk     (stream_clk),
