@@ -9,6 +9,7 @@
     "rtl/fmr_config.sv",
     "rtl/fmr_egress_xbar.sv",
     "rtl/fmr_fifo.sv",
+    "rtl/fmr_gated_register.sv",
     "rtl/fmr_ingress.sv",
     "rtl/fmr_placement.sv",
     "rtl/fmr_range_match.sv",
