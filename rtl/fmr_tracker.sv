@@ -82,10 +82,22 @@ module fmr_tracker
   // QUIET TIME AFTER RESET
   logic [9:0] quiet_count;
 
-  always_ff @(posedge clk) begin
+  logic       quiet_enable;
+  logic       quiet_clk;
+
+  assign quiet_enable = reset_q || quiet;
+
+  fmr_clock_gate u_quiet_gate (
+    .clk     (clk),
+    .enable  (quiet_enable),
+    .scan_en (scan_en),
+    .gclk    (quiet_clk)
+  );
+
+  always_ff @(posedge quiet_clk) begin
     if (reset_q) begin
       quiet_count <= 10'd0;
-    end else if (quiet) begin
+    end else begin
       quiet_count <= quiet_count + 10'd1;
     end
   end
@@ -427,8 +439,49 @@ module fmr_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // SLOT CLOCK GATES
+  // Each slot's registers are clocked only in a cycle in which something may change them: the
+  // reset, the offer (a take), an issue record or a retry outcome for it, an ack judged for it,
+  // an egress acceptance of one of its copies, the head of the completion order, the sweep's
+  // visit, and the states that leave on their own or on a priority pick (done, expired, and
+  // active with no ack left). The default branch of the update cannot be reached, since the
+  // eight states fill the three bits. Every term is a decode of registers.
+  logic [SLOTS-1:0] record_select;
+  logic [SLOTS-1:0] decide_select;
+  logic [SLOTS-1:0] head_select;
+  logic [SLOTS-1:0] accept_any;
+  logic [SLOTS-1:0] judged_any;
+  logic [SLOTS-1:0] self_select;
+  logic [SLOTS-1:0] slot_enable;
+  logic [SLOTS-1:0] slot_clk;
+
+  assign record_select = select_slot(record.slot, record.valid);
+  assign decide_select = select_slot(decide_slot, decide_valid);
+  assign head_select = select_slot(order_head, order_count != '0);
+
+  always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
+      accept_any[slot] = accept_select[0][slot] || accept_select[1][slot]
+                         || accept_select[2][slot] || accept_select[3][slot];
+      judged_any[slot] = judged_select[0][slot] || judged_select[1][slot]
+                         || judged_select[2][slot] || judged_select[3][slot];
+      self_select[slot] = state[slot] == SLOT_DONE || state[slot] == SLOT_EXPIRED
+                          || (state[slot] == SLOT_ACTIVE && pending[slot] == 3'b000);
+    end
+  end
+
+  assign slot_enable = {SLOTS{reset_q}} | offer_select | record_select | decide_select | head_select
+                       | accept_any | judged_any | visit | self_select;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
+    fmr_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (slot_enable[slot]),
+      .scan_en (scan_en),
+      .gclk    (slot_clk[slot])
+    );
+
+    always_ff @(posedge slot_clk[slot]) begin
       if (reset_q) begin
         state[slot] <= SLOT_FREE;
         generation[slot] <= '0;
@@ -477,6 +530,7 @@ module fmr_tracker
   ) u_order (
     .clk       (clk),
     .reset     (reset_q),
+    .scan_en   (scan_en),
     .push      (timeout_push || done_push),
     .push_data (timeout_push ? {1'b1, decide_slot} : {1'b0, encode_slot(done_first)}),
     .pop       (order_pop),
@@ -674,20 +728,43 @@ module fmr_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_valid && fetch_retry) begin
-      decide_read <= fetched_low.opcode == OPCODE_READ;
-      decide_found <= found;
-      decide_replica <= found_replica;
-      decide_attempt <= fetch_attempt + 2'd1;
-      decide_slot <= fetch_slot;
-      decide_old_node <= fetched_low.nodes[fetched_high.replica];
-      decide_nodes <= fetched_low.nodes;
-      decide_offset <= fetched_high.offset;
-      decide_length <= fetched_high.length;
-      decide_key <= fetched_low.key;
-      decide_generation <= fetched_low.generation;
-    end
+  // The decision registers load only when a retry's context arrives, behind two gates of 59 and
+  // 58 flops.
+  logic decide_load;
+  logic decide_clk;
+  logic decide_data_clk;
+
+  assign decide_load = fetch_valid && fetch_retry;
+
+  fmr_clock_gate u_decide_gate (
+    .clk     (clk),
+    .enable  (decide_load),
+    .scan_en (scan_en),
+    .gclk    (decide_clk)
+  );
+
+  fmr_clock_gate u_decide_data_gate (
+    .clk     (clk),
+    .enable  (decide_load),
+    .scan_en (scan_en),
+    .gclk    (decide_data_clk)
+  );
+
+  always_ff @(posedge decide_clk) begin
+    decide_read <= fetched_low.opcode == OPCODE_READ;
+    decide_found <= found;
+    decide_replica <= found_replica;
+    decide_attempt <= fetch_attempt + 2'd1;
+    decide_slot <= fetch_slot;
+    decide_old_node <= fetched_low.nodes[fetched_high.replica];
+    decide_length <= fetched_high.length;
+    decide_key <= fetched_low.key;
+    decide_generation <= fetched_low.generation;
+  end
+
+  always_ff @(posedge decide_data_clk) begin
+    decide_nodes <= fetched_low.nodes;
+    decide_offset <= fetched_high.offset;
   end
 
   // REISSUE REQUEST
@@ -741,6 +818,7 @@ module fmr_tracker
   ) u_completions (
     .clk       (clk),
     .reset     (reset_q),
+    .scan_en   (scan_en),
     .push      (completion_push),
     .push_data (incoming),
     .pop       (completion_pop),
@@ -779,6 +857,28 @@ module fmr_tracker
   end else begin : g_no_read_back
     assign cpl_tdata = {48'd0, port_data};
   end
+
+  // GATE CHECKS
+  // Whenever a gate's enable is low, the registers behind it would have kept their value.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (reset_seen) begin
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (!slot_enable[slot]) begin
+          assert (state_next[slot] == state[slot]);
+          assert (generation_next[slot] == generation[slot]);
+          assert (attempt_next[slot] == attempt[slot]);
+          assert (pending_next[slot] == pending[slot]);
+          assert (unsent_next[slot] == unsent[slot]);
+          assert (age_next[slot] == age[slot]);
+          assert (remote_error_next[slot] == remote_error[slot]);
+        end
+      end
+      assert (quiet_enable || quiet_count == 10'(QUIET_CYCLES));
+      assert (decide_load || !(fetch_valid && fetch_retry));
+    end
+  end
+`endif
 
   // IDLE
   always_comb begin
