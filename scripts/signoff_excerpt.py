@@ -9,6 +9,8 @@ SETUP_MODE, SETUP_CORNER = "func", "SS"
 HOLD_MODES, HOLD_CORNER = ("shift", "capture"), "FF"
 PATHS_SHOWN = 3
 MAIN_CLOCK = "clk"
+SCAN_PORTS = ("scan_in", "scan_en")
+SCAN_IN_PIN = "SI"
 GROUP_CLOCKS = {"shift": [f"shift_clk_{group}" for group in range(4)],
                 "capture": [f"capture_clk_{group}" for group in range(4)]}
 
@@ -149,6 +151,21 @@ class TimingPath:
         return [f"Startpoint: {self.start}", f"Endpoint: {self.end}", *lines, slack.rstrip()]
 
 
+# A path into a scan flop's SI pin or from a scan port is timed in func against clk but carries no function, so
+# the functional margin is quoted apart from the worst paths overall.
+def functional(path):
+    start = re.sub(r"\[\d+\]$", "", path.start.split(" (")[0])
+    end_pin = path.rows[-1].pin
+    return start not in SCAN_PORTS and end_pin.rsplit("/", 1)[-1] != SCAN_IN_PIN
+
+
+def functional_paths(paths):
+    found = [path for path in paths if functional(path)][:PATHS_SHOWN]
+    if not found:
+        raise Unreadable(f"{paths[0].source.rsplit(',', 1)[0]}: no path outside the scan ports and SI pins")
+    return found
+
+
 def read_paths(path):
     if not path.is_file():
         raise Unreadable(f"{path}: missing")
@@ -272,6 +289,9 @@ def main():
     parts, failures = [], []
     sections = [(lambda: path_section(f"Worst setup paths, {SETUP_MODE} at {SETUP_CORNER}",
                                       read_paths(folder / "timing" / SETUP_MODE / SETUP_CORNER / "setup.rpt")[:PATHS_SHOWN], "Setup"))]
+    sections.append(lambda: path_section(f"Worst functional setup paths, {SETUP_MODE} at {SETUP_CORNER}",
+                                         functional_paths(read_paths(folder / "timing" / SETUP_MODE / SETUP_CORNER
+                                                                     / "setup.rpt")), "Setup"))
     sections += [(lambda mode=mode: path_section(f"Worst hold paths, {mode} at {HOLD_CORNER}",
                                                  read_paths(folder / "timing" / mode / HOLD_CORNER / "hold.rpt")[:PATHS_SHOWN], "Hold"))
                  for mode in HOLD_MODES]
