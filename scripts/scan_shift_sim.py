@@ -185,6 +185,128 @@ def read_ports(text, top):
     return ports
 
 
+# UNKNOWN SOURCES
+# Pin directions come from the cell and macro models. Every captured bit that ends unknown is traced back from its D
+# pin through the logic to the registers and macro outputs that feed it, and those that the bench saw unknown at the
+# capture edge are its sources. Chain flops and lockup latches hold loaded bits there, so they are never sources.
+SEQUENTIAL = re.compile(r"(DFF|SDF|DHL|DLL|ICG)")
+SOURCE_REASONS = {"macro": "SRAM read data: the macro output keeps the last word read before the test",
+                  "register": "register outside the chains with no reset in the test"}
+
+
+def output_pins(model_texts):
+    outputs = {}
+    for text in model_texts:
+        for name, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.S | re.M):
+            pins = set()
+            for names in re.findall(r"\boutput\s+(?:logic\s+|wire\s+|reg\s+)?(?:\[[^\]]*\]\s*)?(\w+(?:\s*,\s*\w+)*)\s*[;,)]",
+                                    body):
+                pins.update(pin.strip() for pin in names.split(","))
+            outputs[re.sub(r"_ASAP7_75t_[A-Z]+$", "", name)] = pins
+    return outputs
+
+
+def read_instances(text, top):
+    body = re.search(r"\bmodule\s+" + re.escape(top) + r"\b.*?;(.*?)\bendmodule", text, re.S).group(1)
+    instances = []
+    for cell, name, pins in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((\s*\..*?)\);", body, re.S | re.M):
+        connections = {}
+        for pin, nets in re.findall(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)", pins):
+            connections[pin] = [net.strip() for net in nets.strip("{}").split(",") if net.strip()]
+        instances.append((cell, name.lstrip("\\"), connections))
+    return instances
+
+
+def bank(instance):
+    return re.sub(r"(\[\d+\])+$", "", instance.split("$")[0])
+
+
+class Cones:
+    def __init__(self, text, top, model_texts, macros, known):
+        outputs = output_pins(model_texts)
+        self.driver = {}
+        self.inputs = {}
+        self.kind = {}
+        self.pins = {}
+        self.data = {}
+        for cell, name, connections in read_instances(text, top):
+            base = re.sub(r"_ASAP7_75t_[A-Z]+$", "", cell)
+            if cell in macros:
+                self.kind[name] = "macro"
+            elif SEQUENTIAL.match(base):
+                self.kind[name] = "known" if name in known else "register"
+            if self.kind.get(name) in ("macro", "register"):
+                self.pins[name] = sorted(pin for pin in outputs.get(base, ()) if pin in connections)
+            elif name in known:
+                self.data[name] = connections.get("D", [""])[0]
+            if base not in outputs:
+                if connections:
+                    fail(f"no pin directions for cell {cell} of {name}")
+                continue
+            self.inputs[name] = [net for pin, nets in connections.items() if pin not in outputs[base] for net in nets]
+            for pin in outputs[base]:
+                for net in connections.get(pin, []):
+                    self.driver[net] = name
+        self.memo = {}
+
+    # The sequential cells that feed a net through logic alone.
+    def sources(self, net):
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.memo:
+                continue
+            instance = self.driver.get(current)
+            if instance is None:
+                self.memo[current] = frozenset()
+            elif instance in self.kind:
+                self.memo[current] = frozenset() if self.kind[instance] == "known" else frozenset([instance])
+            elif not expanded:
+                stack.append((current, True))
+                stack.extend((source, False) for source in self.inputs[instance] if source not in self.memo)
+            else:
+                found = set()
+                for source in self.inputs[instance]:
+                    found |= self.memo.get(source, frozenset())
+                self.memo[current] = frozenset(found)
+        return self.memo[net]
+
+
+def report_unknown(log, flops, cones, work):
+    unknown = [int(line.split()[3]) for line in log if line.startswith("scan unknown: flop ")]
+    unknown_sources = {line.split()[3] for line in log if line.startswith("scan unknown: source ")}
+    rows = []
+    unexplained = []
+    for index in unknown:
+        chain, cell = flops[index]
+        found = sorted(source for source in cones.sources(cones.data[cell["instance"]]) if source in unknown_sources)
+        if not found:
+            unexplained.append(cell["instance"])
+        kinds = sorted({cones.kind[source] for source in found})
+        rows.append((bank(cell["instance"]), chain, cell["bit"], cell["instance"], ",".join(kinds) or "none",
+                     ",".join(found) or "-"))
+    with open(work / "unknown.tsv", "w") as handle:
+        handle.write("# bank\tchain\tbit\tinstance\tkind\tsources\n")
+        handle.writelines("\t".join(str(field) for field in row) + "\n" for row in sorted(rows))
+    banks = {}
+    for name, chain, bit, instance, kinds, found in rows:
+        entry = banks.setdefault(name, {"bits": 0, "kinds": set(), "sources": set()})
+        entry["bits"] += 1
+        entry["kinds"].update(kinds.split(","))
+        entry["sources"].update(found.split(","))
+    print(f"scan shift: {len(unknown)} flops unknown after the capture pulse, in {len(banks)} banks, from "
+          f"{len(unknown_sources)} sources unknown at the capture edge")
+    for name, entry in sorted(banks.items(), key=lambda item: (-item[1]["bits"], item[0])):
+        reasons = "; ".join(SOURCE_REASONS.get(kind, "no unknown source found") for kind in sorted(entry["kinds"]))
+        print(f"scan shift: unknown {entry['bits']:4d} bits of {name} from {', '.join(sorted(entry['sources']))} "
+              f"({reasons})")
+    if unexplained:
+        print(f"scan shift: FAIL: {len(unexplained)} unknown captured bits trace to no unknown source, "
+              f"first {unexplained[0]}")
+        return False
+    return True
+
+
 # CELL MODELS
 # The kit's models are copied without their timing blocks, so that the simulator needs no option
 # for them, and with a clock-to-output delay on every register and latch. Clock cells keep no delay,
@@ -229,7 +351,7 @@ def array(values):
     return "'{" + ", ".join(str(int(value)) for value in values) + "}"
 
 
-def testbench(top, ports, chains, startup, groups):
+def testbench(top, ports, chains, startup, groups, sources):
     count = len(chains)
     flops = []
     latches = []
@@ -259,6 +381,10 @@ def testbench(top, ports, chains, startup, groups):
         probes.append(f"  always @(posedge dut.\\{instance} .{pin}) pulses[{group}]++;")
     samples = [f"    flop_qn[{index}] = dut.\\{cell['instance']} .QN;" for index, (_, cell) in enumerate(flops)]
     samples += [f"    latch_q[{index}] = dut.\\{cell['instance']} .Q;" for index, (_, cell, _) in enumerate(latches)]
+    source_checks = []
+    for name, pins in sources:
+        outputs = ", ".join(f"dut.\\{name} .{pin}" for pin in pins)
+        source_checks.append(f'    if ($isunknown({{{outputs}}})) $display("scan unknown: source {name}");')
 
     # A dummy entry keeps the latch arrays valid where the chains have no latch.
     latch_rows = latches + [(0, {"invert": False}, 0)]
@@ -277,7 +403,8 @@ def testbench(top, ports, chains, startup, groups):
         latch_chain=array(number for number, _, _ in latch_rows),
         latch_after=array(after for _, _, after in latch_rows),
         latch_invert=array(cell["invert"] for _, cell, _ in latch_rows),
-        connections=",\n".join(connections), probes="\n".join(probes), samples="\n".join(samples))
+        connections=",\n".join(connections), probes="\n".join(probes), samples="\n".join(samples),
+        source_checks="\n".join(source_checks) or "    ;")
 
 
 TESTBENCH = r"""`timescale 1ns/10ps
@@ -342,6 +469,11 @@ module scan_shift_tb;
   task automatic sample_cells();
     #({settle});
 {samples}
+  endtask
+
+  // Registers outside the chains and SRAM outputs that are unknown at the capture edge.
+  task automatic sample_sources();
+{source_checks}
   endtask
 
   task automatic cycle();
@@ -462,6 +594,7 @@ module scan_shift_tb;
     int previous [4];
     expect_phase("capture");
     scan_en = 1'b0;
+    sample_sources();
     for (int edge_index = 0; edge_index < CAPTURE_EDGES; edge_index++) begin
       previous = pulses;
       cycle();
@@ -534,6 +667,10 @@ module scan_shift_tb;
     // Captured values are not predicted, so the unload after the capture checks only that every
     // chain still shifts its full length.
     capture();
+    sample_cells();
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      if ($isunknown(flop_qn[flop])) $display("scan unknown: flop %0d", flop);
+    end
     fill();
     shift("unload after capture", UNLOAD_EDGES, 1'b0);
     unknown = 0;
@@ -592,14 +729,21 @@ def main():
 
     cells, missing = cell_models(text, args.cell_models)
     defined = set()
-    for model in args.models:
-        defined.update(re.findall(r"^\s*module\s+(\w+)", Path(model).read_text(), re.M))
+    model_texts = [Path(model).read_text() for model in args.models]
+    for model in model_texts:
+        defined.update(re.findall(r"^\s*module\s+(\w+)", model, re.M))
     missing = [cell for cell in missing if cell not in defined]
     if missing:
         fail(f"no model of {', '.join(missing)}")
     (work / "cells.v").write_text(cells)
 
-    (work / "scan_shift_tb.sv").write_text(testbench(args.top, read_ports(text, args.top), chains, startup, groups))
+    flops = [(number, cell) for number in sorted(chains) for cell in chains[number]["cells"] if cell["kind"] == "flop"]
+    known = {cell["instance"] for chain in chains.values() for cell in chain["cells"]}
+    kit_models = [path.read_text() for path in sorted(Path(args.cell_models).glob("asap7sc7p5t_*.v"))]
+    cones = Cones(text, args.top, kit_models + model_texts, defined, known)
+    sources = sorted(cones.pins.items())
+    (work / "scan_shift_tb.sv").write_text(testbench(args.top, read_ports(text, args.top), chains, startup, groups,
+                                                     sources))
     files = [work / "cells.v", *[Path(model).resolve() for model in args.models], netlist, work / "scan_shift_tb.sv"]
     (work / "files.f").write_text("".join(f"{path}\n" for path in files))
 
@@ -608,7 +752,8 @@ def main():
     (work / "sim.log").write_text(result.stdout)
     lines = [line for line in result.stdout.splitlines() if line.startswith("scan shift:")]
     print("\n".join(lines))
-    passed = result.returncode == 0 and "scan shift: PASS" in lines
+    explained = report_unknown(result.stdout.splitlines(), flops, cones, work)
+    passed = result.returncode == 0 and "scan shift: PASS" in lines and explained
     detected = any(line.startswith("scan shift: FAIL") for line in lines)
     if args.expect_fail:
         if passed or not detected:
