@@ -27,8 +27,11 @@ sign-off excerpt). The command exited 0.
 The release run compares its figures with the recorded run signoff-4 (``runs/signoff.csv``), and its record check
 passed. The layout is the same as that of final-4, which signoff-4 judged. The routed DEF, the netlist and the chain
 file of release-1 have the same SHA-256 sums as those of final-4. A reading of the two GDS files record by
-record, by a short script outside the repository, found the same 20,542,210 records, which differ only in the date
-fields of 218 library and cell header records. ``runs/release-1.rst`` holds the run's figures, and ``runs/runs.rst``
+record found the same 20,542,210 records, which differ only in the date fields of 218 library and cell header
+records. That reading was made by a script outside the repository. Its committed successor, ``make gds-compare``,
+was written after release-1 and has not been run on the GDS files of release-1 and final-4. On run base-1 (commit
+f180f1c) it found the merged GDS equal to a second merge of the same DEF in all 20,542,210 records, dates aside, and
+failed on a copy with one shape of the top cell moved by 10 database units (``make gds-compare-broken``). ``runs/release-1.rst`` holds the run's figures, and ``runs/runs.rst``
 has its row.
 
 Views
@@ -116,14 +119,17 @@ Each item below is also listed in the README's open items or in the integration 
   7.4 ps apart, limit 10 ps); the TT and FF views are only loaded and checked for their ports. The models leave out
   the one ``-to`` exception (the capture-mode hold check from ``rst_n``), so that check is tighter in the model than
   in the block. Their delay arcs carry no derate. Each file is about 6.5 MB.
-* IR. The figures are static; no dynamic drop has been analysed. In the functional activity 1,642 register bits that
-  the write workload leaves unknown for part of the window count as still while unknown.
+* IR. The figures are static; no dynamic drop has been analysed. In the functional activity of this release 1,642
+  register bits that the write workload leaves unknown count as still while unknown. After the release they were
+  given their bank's toggle rate, and on run base-1 the worst drop stayed at 2.32% (the plan's IR budget).
 * What sign-off leaves out. By its own notes, the sign-off command traced LVS to the cells' pins without a device
   deck, compared the netlists with ``scan_en`` at 0, rested 10 of 44,914 compare points of the RTL check on random
   cycles, listed the ``rst_n`` crossing without verifying it, ran DRC on 63 of 315 windows and left glitch power out;
   ``runs/release-1.rst`` lists these notes.
-* Style. The documents had a style pass against the Style paragraph of the requirements; the code had none beyond
-  the removal of duplicated code.
+* Style. The documents had a style pass against the project's style rule: code and documents read as engineering
+  notes of a chip team for its members, in brief and complete sentences, with ports, registers and results in
+  tables, comments that are mostly short labels, and every number that verification needs given once. The code had
+  no such pass beyond the removal of duplicated code.
 * Run times. A whole sign-off run takes about 165 minutes here, most of it in the constraint audits at SS.
   ``.ci/run`` took 12.6 to 14.9 minutes on this machine with nothing else running (runs ci-1 to ci-3, the last on a
   clean clone of the commit that added this note); most of it is the early sign-off's constraint audits, so its time

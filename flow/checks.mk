@@ -65,3 +65,21 @@ signoff-excerpt:
 signoff-excerpt-broken:
 	out=$$(python3 scripts/signoff_excerpt.py tests/cases/signoff_excerpt_broken 2>&1 >/dev/null); status=$$?; \
 	printf '%s\n' "$$out"; test $$status -eq 1 && printf '%s\n' "$$out" | grep -q 'no data required time'
+
+# GDS COMPARISON
+# Two GDS files must agree record by record, dates of the library and its structures aside. The broken case moves one
+# shape of the top cell in a copy of the built GDS, so the comparison must fail on it.
+GDS_A ?= $(BUILD)/final/final.gds
+GDS_B ?= $(BUILD)/handoff/$(DESIGN).gds
+GDS_COMPARE_DIR := $(BUILD)/gds_compare
+
+.PHONY: gds-compare gds-compare-broken
+
+gds-compare:
+	python3 scripts/gds_compare.py $(GDS_A) $(GDS_B)
+
+gds-compare-broken: $(BUILD)/final/final.gds
+	python3 scripts/gds_compare.py --move tests/cases/gds_moved_shape.txt $< $(GDS_COMPARE_DIR)/moved.gds
+	out=$$(python3 scripts/gds_compare.py $< $(GDS_COMPARE_DIR)/moved.gds); status=$$?; printf '%s\n' "$$out"; \
+	rm -f $(GDS_COMPARE_DIR)/moved.gds; \
+	test $$status -eq 1 && printf '%s\n' "$$out" | grep -q '^gds compare: FAIL first difference'

@@ -39,8 +39,11 @@ branches, and 29 of 30 mutants caught. The output of ``make signoff-excerpt`` on
 and port skew) is the same, line for line, as that of signoff-4, which ``signoff-4.rst`` quotes.
 
 The layout is that of final-4. The routed DEF, the final netlist and the chain file have the same SHA-256 sums as
-those of final-4. A reading of both GDS files record by record, by a short script outside the repository, found the
-same 20,542,210 records, which differ only in the date fields of 218 library and cell header records. The views
+those of final-4. A reading of both GDS files record by record, by a script outside the repository, found the
+same 20,542,210 records, which differ only in the date fields of 218 library and cell header records.
+``scripts/gds_compare.py`` (``make gds-compare``) was written after this run to take its place, and was not run on
+these two files. On run base-1 it compared that run's merged GDS with a second merge of the same DEF and found
+20,542,210 equal records in 217 structures, dates aside. The views
 built in this run have the same SHA-256 sums as the committed ones in ``views/``.
 
 What the sign-off command left out

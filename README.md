@@ -118,7 +118,8 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
   models leave out the one `-to` exception, and their delay arcs carry no derate (the integration notes list this).
 - In release 1.0's functional IR activity 1,642 register bits that the write workload leaves without a value count
   as still. They now take their bank's toggle rate, and run base-1 (f180f1c) gave the same worst drop, 2.32%.
-- The documents had a style pass against the requirements' Style paragraph; the code (RTL, bench, scripts) had none
+- The documents had a style pass against the project's style rule (brief engineering notes in complete sentences,
+  results in tables, comments mostly short labels, each verification figure given once); the code (RTL, bench, scripts) had none
   beyond the removal of duplicated code, and was left as it is at release 1.0.
 - CI (`.ci/run` with an empty HOME) passed on clean clones of 478f586 (ci-1), 9144a24 (ci-2) and 04a0aa8 (ci-3) in
   12.6, 12.7 and 14.9 minutes on this machine with nothing else running. The early sign-off's constraint audits take
