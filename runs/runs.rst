@@ -237,6 +237,18 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - passes in 14.9 minutes
+   * - base-1
+     - f180f1c, layout flow rebuilt in another folder and copied; checks run from the analysis branch
+     - ``make scan-sim``, ``scan-sim-broken``, ``ir-loads``, ``ir-loads-broken``, ``gds-compare``,
+       ``gds-compare-broken``, ``signoff-excerpt-broken``; no sign-off run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan shift passes, 292 captured bits unknown, all traced to the read data of the ten SRAMs; IR worst
+       2.32% (VSS, SS, 1.25 times) with unknown register bits filled, func load 64.2 mW at TT; GDS equal to a second
+       merge of its DEF in 20,542,210 records, dates aside; each broken case fails as it must
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``.
