@@ -11,6 +11,7 @@ GROUP_SOURCE = re.compile(r"(?:^|[./])u_group_(?:mux|gate)([0-3])[./]")
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_")
 LATCH = re.compile(r"^DLL\w*_ASAP7_75t_")
+DIE_AREA = re.compile(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
 
 
 def read_chains(path):
@@ -30,7 +31,7 @@ def read_chains(path):
 def read_def(path):
     text = Path(path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    die = [int(value) for value in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    die = [int(value) for value in DIE_AREA.search(text).groups()]
     places = {}
     masters = {}
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
@@ -48,8 +49,11 @@ def read_def(path):
     for statement in section.split(";"):
         match = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
         if match:
-            terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", match.group(2).split("+")[0])
-            nets[match.group(1).replace("\\", "")] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in terms]
+            connections = match.group(2).split("+")[0]
+            terms = []
+            for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections):
+                terms.append((inst.replace("\\", ""), pin.replace("\\", "")))
+            nets[match.group(1).replace("\\", "")] = terms
     return units, die, places, masters, nets
 
 
@@ -64,7 +68,11 @@ def patch(nets, chains, case_path):
         for chain, bit in ((int(chain_a), int(bit_a)), (int(chain_b), int(bit_b))):
             flops = [name for kind, name, _ in chains[chain] if kind == "flop"]
             names.append(flops[bit])
-        found = {name: net for net, terms in nets.items() for name in names if (name, "SI") in terms}
+        found = {}
+        for net, terms in nets.items():
+            for name in names:
+                if (name, "SI") in terms:
+                    found[name] = net
         first, second = names
         nets[found[first]].remove((first, "SI"))
         nets[found[second]].remove((second, "SI"))
@@ -93,10 +101,12 @@ class Layout:
             visited.add(current)
             for inst, pin in self.nets[current]:
                 master = self.masters.get(inst, "")
-                if pin == "SI" or (pin == "D" and LATCH.match(master)) or (inst, pin) == ("PIN", f"scan_out[{chain}]"):
+                scan_input = pin == "SI" or (pin == "D" and LATCH.match(master))
+                if scan_input or (inst, pin) == ("PIN", f"scan_out[{chain}]"):
                     found.append((inst, pin, inversions))
                 elif pin == "A" and BUFFER.match(master):
-                    pending.append((self.net_of.get((inst, "Y")), inversions + bool(INVERTER.match(master))))
+                    output = self.net_of.get((inst, "Y"))
+                    pending.append((output, inversions + bool(INVERTER.match(master))))
         return found
 
     # Group of a clock net, traced back through the clock tree, clock gates and inverters.
@@ -181,13 +191,20 @@ def main():
         flops = [(index, name, group) for index, (kind, name, group) in enumerate(traced) if kind == "flop"]
         for (_, upstream, _), (_, downstream, _) in zip(traced, traced[1:]):
             if upstream in places and downstream in places:
-                wire_length += abs(places[upstream][0] - places[downstream][0]) + abs(places[upstream][1] - places[downstream][1])
+                upstream_x, upstream_y = places[upstream]
+                downstream_x, downstream_y = places[downstream]
+                wire_length += abs(upstream_x - downstream_x) + abs(upstream_y - downstream_y)
         lengths[chain] = len(flops)
         groups.update({name: group for _, name, group in flops})
+        chain_latches = 0
         for index, (kind, name, group) in enumerate(traced):
             if kind == "latch":
-                latches += 1
-                if index == 0 or traced[index - 1][0] != "flop" or group != traced[index - 1][2]:
+                chain_latches += 1
+                if index == 0:
+                    failures.append(f"chain {chain}: latch {name} is not on the clock of the flop before it")
+                    continue
+                before_kind, _, before_group = traced[index - 1]
+                if before_kind != "flop" or group != before_group:
                     failures.append(f"chain {chain}: latch {name} is not on the clock of the flop before it")
         for (first_index, upstream, first_group), (second_index, downstream, second_group) in zip(flops, flops[1:]):
             if first_group < 0 or second_group < 0:
@@ -207,8 +224,10 @@ def main():
         for _, _, group in flops:
             if not order or order[-1] != str(group):
                 order.append(str(group))
-        print(f"{chain:>5} {len(flops):>7} {'>'.join(order):>8} {sum(kind == 'latch' for kind, _, _ in traced):>8}")
-    shortest, longest = min(lengths.values()), max(lengths.values())
+        latches += chain_latches
+        print(f"{chain:>5} {len(flops):>7} {'>'.join(order):>8} {chain_latches:>8}")
+    shortest = min(lengths.values())
+    longest = max(lengths.values())
     print(f"lengths {shortest} to {longest} ({100.0 * (longest - shortest) / max(shortest, 1):.1f}%), "
           f"{crossings} crossings, {latches} lockup latches, {wire_length / units:.0f} um between neighbours")
     if longest > BALANCE * shortest:
@@ -218,7 +237,8 @@ def main():
 
     # GROUP SPREAD
     # The die is cut into quadrants, and a group covers a quadrant that holds a tenth of its flops.
-    middle_x, middle_y = (die[0] + die[2]) / 2, (die[1] + die[3]) / 2
+    middle_x = (die[0] + die[2]) / 2
+    middle_y = (die[1] + die[3]) / 2
     print(f"{'group':>5} {'flops':>7} {'SW':>5} {'SE':>5} {'NW':>5} {'NE':>5} {'regions':>8}")
     for group in range(4):
         members = [name for name, member_group in groups.items() if member_group == group]
@@ -231,7 +251,8 @@ def main():
             counts[(x >= middle_x) + 2 * (y >= middle_y)] += 1
         shares = [count / max(len(members), 1) for count in counts]
         covered = sum(share >= REGION_SHARE for share in shares)
-        print(f"{group:>5} {len(members):>7} " + " ".join(f"{100 * share:>4.0f}%" for share in shares) + f" {covered:>8}")
+        share_columns = " ".join(f"{100 * share:>4.0f}%" for share in shares)
+        print(f"{group:>5} {len(members):>7} {share_columns} {covered:>8}")
         if covered < 2:
             failures.append(f"group {group} covers {covered} region of the die")
 
@@ -239,8 +260,11 @@ def main():
         print(f"scan report: {failure}")
     print("scan report: PASS" if not failures else f"scan report: FAIL: {len(failures)} problems")
     if args.expect_fail:
-        print("scan report: the patched layout failed as it must" if failures else "scan report: the patched layout was not caught")
-        return 0 if failures else 1
+        if failures:
+            print("scan report: the patched layout failed as it must")
+            return 0
+        print("scan report: the patched layout was not caught")
+        return 1
     return 1 if failures else 0
 
 

@@ -129,7 +129,8 @@ class Netlist:
                 elif pin == "D" and LATCH.match(master):
                     found.append(("latch", inst, inversions))
                 elif pin == "A" and BUFFER.match(master):
-                    pending.append((self.pins[inst].get("Y"), inversions + bool(INVERTER.match(master))))
+                    output = self.pins[inst].get("Y")
+                    pending.append((output, inversions + bool(INVERTER.match(master))))
         return sorted(found)
 
     # Cells of a chain from its scan input port to its scan output port. A cell's polarity is that of the bit it
@@ -182,8 +183,11 @@ def read_shift_clocks(path):
         round_edges = (next_rise - rise) // 2
         if round_edges != EDGES_PER_ROUND or fall != rise + 1:
             fail(f"{path}: {name.group(1)} is not one high phase of test_clk every {EDGES_PER_ROUND} periods")
-        clocks[int(gate.group(1))] = {"clock": name.group(1), "edge": (rise + 1) // 2,
-                                      "phase": (rise - 1) / 2 * period_ns}
+        clocks[int(gate.group(1))] = {
+            "clock": name.group(1),
+            "edge": (rise + 1) // 2,
+            "phase": (rise - 1) / 2 * period_ns,
+        }
     if sorted(clocks) != list(range(GROUPS)):
         fail(f"{path}: group clocks for groups {sorted(clocks)}")
     return clocks
@@ -202,8 +206,13 @@ def write_views(netlist, clocks, chains_path, groups_path):
         if not flops:
             fail(f"chain {chain} holds no flop")
         owner = Counter(cell["group"] for cell in flops).most_common(1)[0][0]
-        chains[chain] = {"cells": cells, "scan_out": scan_out, "out_polarity": out_parity, "group": owner,
-                         "length": len(flops)}
+        chains[chain] = {
+            "cells": cells,
+            "scan_out": scan_out,
+            "out_polarity": out_parity,
+            "group": owner,
+            "length": len(flops),
+        }
     outputs = sorted(port_bit(chain["scan_out"]) for chain in chains.values())
     if outputs != list(range(CHAINS)):
         fail(f"the chains end on scan_out bits {outputs}")
@@ -211,7 +220,8 @@ def write_views(netlist, clocks, chains_path, groups_path):
     sources = {}
     for chain in chains.values():
         for cell in chain["cells"]:
-            sources.setdefault(cell["group"], set()).add(netlist.clock_group(netlist.pins[cell["name"]]["CLK"])[1])
+            _, source = netlist.clock_group(netlist.pins[cell["name"]]["CLK"])
+            sources.setdefault(cell["group"], set()).add(source)
     for group, found in sources.items():
         if len(found) != 1:
             fail(f"group {group} has several clock sources: {sorted(found)}")
@@ -240,9 +250,16 @@ def write_views(netlist, clocks, chains_path, groups_path):
 
     longest = max(chain["length"] for chain in chains.values())
     shift_edges = EDGES_PER_ROUND * longest
-    share = Counter((cell["group"], number) for number, chain in chains.items()
-                    for cell in chain["cells"] if cell["kind"] == "flop")
-    latches = Counter(cell["group"] for chain in chains.values() for cell in chain["cells"] if cell["kind"] == "latch")
+    share = Counter()
+    latches = Counter()
+    group_flops = Counter()
+    for number, chain in chains.items():
+        for cell in chain["cells"]:
+            if cell["kind"] == "flop":
+                share[cell["group"], number] += 1
+                group_flops[cell["group"]] += 1
+            else:
+                latches[cell["group"]] += 1
     lines = [GENERATED,
              "# Edge counts are rising edges of test_clk. A group pulses at one edge of each round of four.",
              "# startup <edges after test_rst_n>",
@@ -251,11 +268,11 @@ def write_views(netlist, clocks, chains_path, groups_path):
              "# share <group> <chain> <flops>",
              f"startup {STARTUP_EDGES}"]
     for group in range(GROUPS):
-        owned = ",".join(str(number) for number, chain in sorted(chains.items()) if chain["group"] == group) or "-"
-        flops = sum(count for (member, _), count in share.items() if member == group)
+        owned = [str(number) for number, chain in sorted(chains.items()) if chain["group"] == group]
+        owned_text = ",".join(owned) or "-"
         lines.append(f"group {group} {clocks[group]['clock']} {sources[group].pop()} {clocks[group]['phase']:.1f} "
-                     f"{clocks[group]['edge']} {flops} {latches[group]} {owned} {shift_edges} {CAPTURE_EDGES} "
-                     f"{shift_edges}")
+                     f"{clocks[group]['edge']} {group_flops[group]} {latches[group]} {owned_text} {shift_edges} "
+                     f"{CAPTURE_EDGES} {shift_edges}")
     for (group, chain), count in sorted(share.items()):
         lines.append(f"share {group} {chain} {count}")
     Path(groups_path).write_text("\n".join(lines) + "\n")
@@ -265,7 +282,7 @@ def write_views(netlist, clocks, chains_path, groups_path):
           f"longest {longest}, load {shift_edges} edges")
     for group in range(GROUPS):
         print(f"scan views: group {group} {clocks[group]['clock']} at {clocks[group]['phase']:.1f} ns, "
-              f"{sum(count for (member, _), count in share.items() if member == group)} flops")
+              f"{group_flops[group]} flops")
 
 
 def main():
