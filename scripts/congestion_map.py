@@ -78,7 +78,8 @@ for component in design["components"]:
     if component["master"] in sizes:
         if component["x"] is None:
             fail(f"macro {component['name']} is not placed")
-        width, height = placed_size([round(value * dbu) for value in sizes[component["master"]]], component["orient"])
+        size = [round(value * dbu) for value in sizes[component["master"]]]
+        width, height = placed_size(size, component["orient"])
         macros.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
 keepout = [box for kind, box in design["blockages"] if kind == "placement"]
 
@@ -88,7 +89,8 @@ for axis, low, high in (("X", die[0], die[2]), ("Y", die[1], die[3])):
     start, count, step = grid[axis]
     lines = [start + step * index for index in range(count)]
     edges[axis] = numpy.array([line for line in lines if line < high] + [high])
-columns, rows = len(edges["X"]) - 1, len(edges["Y"]) - 1
+columns = len(edges["X"]) - 1
+rows = len(edges["Y"]) - 1
 
 # SUPPLY
 # Tracks that cross each GCell in the layer's direction, less the share the route stage held back.
@@ -96,9 +98,14 @@ supply = numpy.zeros((columns, rows))
 for layer in signal_layers:
     horizontal = directions[layer] == "HORIZONTAL"
     cuts = edges["Y"] if horizontal else edges["X"]
-    counts = numpy.array([bisect.bisect_left(tracks[layer], high) - bisect.bisect_left(tracks[layer], low)
-                          for low, high in zip(cuts[:-1], cuts[1:])])
-    supply += (counts[numpy.newaxis, :] if horizontal else counts[:, numpy.newaxis]) * (1 - adjustment)
+    counts = []
+    for low, high in zip(cuts[:-1], cuts[1:]):
+        counts.append(bisect.bisect_left(tracks[layer], high) - bisect.bisect_left(tracks[layer], low))
+    counts = numpy.array(counts)
+    if horizontal:
+        supply += counts[numpy.newaxis, :] * (1 - adjustment)
+    else:
+        supply += counts[:, numpy.newaxis] * (1 - adjustment)
 
 # DEMAND
 # A guide that runs across GCells in its layer's direction takes one track on each GCell border that it crosses, once
@@ -110,8 +117,8 @@ horizontal_layers = {name for name in signal_layers if directions[name] == "HORI
 
 
 def add_net(borders):
-    for layer, i, j in borders:
-        demand[i, j] += 1
+    for layer, column, row in borders:
+        demand[column, row] += 1
 
 
 borders = set()
@@ -125,15 +132,19 @@ with open(guide_file) as text:
         if len(words) != 5 or words[4] not in signal_layers:
             continue
         x_low, y_low, x_high, y_high = (int(value) for value in words[:4])
-        i0 = int(numpy.searchsorted(edges["X"], x_low, side="right")) - 1
-        i1 = int(numpy.searchsorted(edges["X"], x_high, side="left"))
-        j0 = int(numpy.searchsorted(edges["Y"], y_low, side="right")) - 1
-        j1 = int(numpy.searchsorted(edges["Y"], y_high, side="left"))
+        layer = words[4]
+        first_column = int(numpy.searchsorted(edges["X"], x_low, side="right")) - 1
+        end_column = int(numpy.searchsorted(edges["X"], x_high, side="left"))
+        first_row = int(numpy.searchsorted(edges["Y"], y_low, side="right")) - 1
+        end_row = int(numpy.searchsorted(edges["Y"], y_high, side="left"))
         guides += 1
-        if words[4] in horizontal_layers:
-            borders.update((words[4], i, j) for i in range(i0, i1 - 1) for j in range(j0, j1))
+        if layer in horizontal_layers:
+            end_column -= 1
         else:
-            borders.update((words[4], i, j) for i in range(i0, i1) for j in range(j0, j1 - 1))
+            end_row -= 1
+        for column in range(first_column, end_column):
+            for row in range(first_row, end_row):
+                borders.add((layer, column, row))
 add_net(borders)
 if not guides:
     fail(f"no guides on {', '.join(signal_layers)} in {guide_file}")
@@ -159,12 +170,13 @@ text_layer = picture.layer(0x000000)
 
 bounds = [bound for bound, colour in CLASSES]
 class_counts = [0] * len(CLASSES)
-for i in range(columns):
-    for j in range(rows):
-        index = bisect.bisect_left(bounds, share[i, j])
+for column in range(columns):
+    for row in range(rows):
+        index = bisect.bisect_left(bounds, share[column, row])
         class_counts[index] += 1
-        picture.insert(class_layers[index], pya.Box(int(edges["X"][i]), int(edges["Y"][j]),
-                                                    int(edges["X"][i + 1]), int(edges["Y"][j + 1])))
+        box = pya.Box(int(edges["X"][column]), int(edges["Y"][row]), int(edges["X"][column + 1]),
+                      int(edges["Y"][row + 1]))
+        picture.insert(class_layers[index], box)
 for x0, y0, x1, y1 in macros:
     picture.insert(macro_layer, pya.Box(x0, y0, x1, y1))
 for x0, y0, x1, y1 in keepout:

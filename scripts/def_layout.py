@@ -64,7 +64,7 @@ def read_def(path, sections):
             if words[0] == "UNITS":
                 design["dbu"] = int(words[3])
             elif words[0] == "DIEAREA":
-                design["die"] = [int(words[i]) for i in (2, 3, 6, 7)]
+                design["die"] = [int(words[index]) for index in (2, 3, 6, 7)]
             elif words[0] == "GCELLGRID":
                 design["grid"][words[1]] = (int(words[2]), int(words[4]), int(words[6]))
             elif words[0] == "TRACKS":
@@ -81,13 +81,17 @@ def read_def(path, sections):
 
         if section == "COMPONENTS":
             if words[0] == "-" and len(words) > 2:
+                component = {"name": words[1], "master": words[2], "x": None, "y": None, "orient": None,
+                             "halo": [0] * 4}
                 match = PLACEMENT.search(line)
+                if match:
+                    component["x"] = int(match.group(1))
+                    component["y"] = int(match.group(2))
+                    component["orient"] = match.group(3)
                 halo = HALO.search(line)
-                design["components"].append({
-                    "name": words[1], "master": words[2],
-                    "x": int(match.group(1)) if match else None, "y": int(match.group(2)) if match else None,
-                    "orient": match.group(3) if match else None,
-                    "halo": [int(value) for value in halo.groups()] if halo else [0] * 4})
+                if halo:
+                    component["halo"] = [int(value) for value in halo.groups()]
+                design["components"].append(component)
         elif section == "PINS":
             if words[0] == "-":
                 pin = {"name": words[1], "layer": None, "points": [], "special": "SPECIAL" in words}

@@ -88,9 +88,13 @@ def main():
     settings = read_settings(arguments.settings)
     design = read_design(arguments.def_file, set(lef))
     dbu = design["dbu"]
-    um = lambda value: microns(value, dbu)
+
+    def um(value):
+        return microns(value, dbu)
+
     die_x0, die_y0, die_x1, die_y1 = design["die"]
-    width, height = um(die_x1 - die_x0), um(die_y1 - die_y0)
+    width = um(die_x1 - die_x0)
+    height = um(die_y1 - die_y0)
     out = []
 
     # OUTLINE
@@ -112,11 +116,11 @@ def main():
     box = [um(value) for value in placement[0]]
     halo = settings["keepout_halo"][0]
     side = settings["keepout_side"][0]
-    if abs((box[2] - box[0]) - (side + 2 * halo)) > 0.01 or abs((box[3] - box[1]) - (side + 2 * halo)) > 0.01:
+    halo_side = side + 2 * halo
+    if abs((box[2] - box[0]) - halo_side) > 0.01 or abs((box[3] - box[1]) - halo_side) > 0.01:
         fail(f"placement blockage {box} is not the {side} um keep-out with its {halo} um halo")
     centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
     layers = sorted(kind for kind, other in design["blockages"] if kind != "placement" and other == placement[0])
-    strap_layers = sorted({layer for net, layer, direction, w, position, length in design["straps"]})
     out.append(f"Keep-out of the monitor (run {arguments.run}), with routing blockages on {', '.join(layers)}:")
     out.append("")
     out.append(table(["box", "centre (um)", "x (um)", "y (um)", "side (um)", "share of width, height"], [
@@ -140,9 +144,15 @@ def main():
         if orient in ("FN", "S"):
             pin_west = not pin_west
         row = "south" if y0 - um(die_y0) < um(die_y1) - (y0 + size_y) else "north"
-        rows.append({"name": macro["name"], "master": macro["master"], "row": row, "box": (x0, y0, x0 + size_x, y0 + size_y),
-                     "orient": ORIENTATIONS.get(orient, orient), "pins": "west" if pin_west else "east",
-                     "halo": um(max(macro["halo"]))})
+        rows.append({
+            "name": macro["name"],
+            "master": macro["master"],
+            "row": row,
+            "box": (x0, y0, x0 + size_x, y0 + size_y),
+            "orient": ORIENTATIONS.get(orient, orient),
+            "pins": "west" if pin_west else "east",
+            "halo": um(max(macro["halo"])),
+        })
     rows.sort(key=lambda macro: (macro["row"] != "south", macro["box"][0]))
     macro_rows = []
     previous = None
@@ -154,7 +164,8 @@ def main():
         gap_x = max(box[0] - x1, x0 - box[2], 0)
         gap_y = max(box[1] - y1, y0 - box[3], 0)
         clearance = (gap_x ** 2 + gap_y ** 2) ** 0.5
-        macro_rows.append([f"``{macro['name'].replace('.u_macro', '')}``", f"``{macro['master']}``", f"{x0:.3f}", f"{y0:.3f}",
+        instance = macro["name"].replace(".u_macro", "")
+        macro_rows.append([f"``{instance}``", f"``{macro['master']}``", f"{x0:.3f}", f"{y0:.3f}",
                            f"{x1 - x0:.2f} x {y1 - y0:.2f}", macro["orient"], macro["pins"], channel,
                            f"{clearance:.1f}"])
         previous = macro
@@ -188,11 +199,19 @@ def main():
         groups.setdefault((edge, group), []).append((y if edge in ("west", "east") else x, pin["layer"]))
     pin_rows = []
     edge_order = ["west", "east", "south", "north"]
-    for (edge, group), pins in sorted(groups.items(), key=lambda item: (edge_order.index(item[0][0]), min(item[1])[0])):
+
+    def band_order(item):
+        (edge, group), pins = item
+        return edge_order.index(edge), min(pins)[0]
+
+    for (edge, group), pins in sorted(groups.items(), key=band_order):
         positions = sorted(position for position, layer in pins)
         counts = collections.Counter(layer for position, layer in pins)
         span = height if edge in ("west", "east") else width
-        pin_rows.append([edge, ", ".join(f"``{part}``" for part in group.split(", ")) if "*" in group else group, len(pins), f"{positions[0]:.3f}", f"{positions[-1]:.3f}",
+        ports = group
+        if "*" in group:
+            ports = ", ".join(f"``{part}``" for part in group.split(", "))
+        pin_rows.append([edge, ports, len(pins), f"{positions[0]:.3f}", f"{positions[-1]:.3f}",
                          f"{positions[0] / span:.3f} to {positions[-1] / span:.3f}",
                          ", ".join(f"{layer} {count}" for layer, count in sorted(counts.items()))])
     edge_rows = []
@@ -228,7 +247,7 @@ def main():
                 centres = sorted({shape[4] for shape in on_layer if shape[0] == net})
                 if len(centres) < 2:
                     fail(f"fewer than two {net} {kind} on {layer}")
-                pitch = most_common(b - a for a, b in zip(centres, centres[1:]))
+                pitch = most_common(upper - lower for lower, upper in zip(centres, centres[1:]))
                 origin = die_x0 if direction == "vertical" else die_y0
                 cells.append((len(centres), um(pitch), um(centres[0] - origin)))
             strap_rows.append([layer, kind, direction, f"{um(line_width):.3f}",

@@ -100,18 +100,24 @@ def main():
             if len(fields) != 8:
                 fail(f"{arguments.maps}: cannot read '{line.strip()}'")
             load, label, corner, net, volts, percent, voltage_file, bump_file = fields
-            entries.setdefault(load, {}).setdefault(corner, {})[net] = \
-                (label, float(volts), float(percent), voltage_file, bump_file)
+            rails = entries.setdefault(load, {}).setdefault(corner, {})
+            rails[net] = (label, float(volts), float(percent), voltage_file, bump_file)
     if not entries:
         fail(f"{arguments.maps} names no analysis")
 
     for load, corners in sorted(entries.items()):
         # The corner of the larger drop on either rail is drawn.
-        corner = max(corners, key=lambda name: max(item[2] for item in corners[name].values()))
+        def worst_percent(name):
+            return max(percent for label, volts, percent, voltage_file, bump_file in corners[name].values())
+
+        corner = max(corners, key=worst_percent)
         rails = corners[corner]
         if set(rails) != {"VDD", "VSS"}:
             fail(f"{load} {corner} lacks a rail")
-        panels = {net: read_drops(rails[net][3], net, rails[net][1]) for net in ("VDD", "VSS")}
+        panels = {}
+        for net in ("VDD", "VSS"):
+            label, volts, percent, voltage_file, bump_file = rails[net]
+            panels[net] = read_drops(voltage_file, net, volts)
         top = max(drop for points in panels.values() for x, y, drop in points)
         if top <= 0:
             fail(f"{load} {corner}: no drop to draw")
@@ -149,8 +155,8 @@ def main():
 
             cell.shapes(outline).insert(db.DBox(x0, y0, x1, y1).moved(shift))
             for x, y, size in read_bumps(bump_file):
-                cell.shapes(bump_layer).insert(db.DBox(x - size / 2, y - size / 2, x + size / 2,
-                                                       y + size / 2).moved(shift))
+                half = size / 2
+                cell.shapes(bump_layer).insert(db.DBox(x - half, y - half, x + half, y + half).moved(shift))
             x, y, drop = max(panels[net], key=lambda point: point[2])
             cell.shapes(worst_layer).insert(db.DBox(x - 2.5, y - 2.5, x + 2.5, y + 2.5).moved(shift))
             cell.shapes(text_layer).insert(db.DText(f"{net}, {corner}, 1.25 times: worst {drop:.2f} mV",
@@ -170,9 +176,8 @@ def main():
         view.insert_image(bar)
         cell.shapes(outline).insert(db.DBox(bar_x, y0, bar_x + bar_width, y1))
         for share in (0.0, 0.25, 0.5, 0.75, 1.0):
-            cell.shapes(text_layer).insert(db.DText(f"{share * top:.1f} mV",
-                                                    db.DTrans(db.DVector(bar_x + bar_width + 3,
-                                                                         y0 + share * (y1 - y0) - 2))))
+            place = db.DVector(bar_x + bar_width + 3, y0 + share * (y1 - y0) - 2)
+            cell.shapes(text_layer).insert(db.DText(f"{share * top:.1f} mV", db.DTrans(place)))
         cell.shapes(text_layer).insert(db.DText(f"{label} load: worst drop in 2 um bins",
                                                 db.DTrans(db.DVector(x0, y0 - 9))))
         cell.shapes(text_layer).insert(db.DText("black squares: bumps, red: worst pin, white: no pin",

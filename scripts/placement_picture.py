@@ -30,8 +30,10 @@ UNITS = [
     ("ack route", r"u_ack_route", 0xc02020),
     ("clocks and reset", r"u_test_clocks|u_reset_sync", 0x404040),
 ]
-unit_pattern = re.compile(r"^\\?(" + "|".join(f"(?P<u{index}>{pattern})" for index, (name, pattern, colour)
-                                                in enumerate(UNITS)) + r")[.\\]")
+unit_alternatives = []
+for index, (name, pattern, colour) in enumerate(UNITS):
+    unit_alternatives.append(f"(?P<unit{index}>{pattern})")
+unit_pattern = re.compile(r"^\\?(" + "|".join(unit_alternatives) + r")[.\\]")
 SKIPPED_MASTERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MAX_NET_PINS = 16
 
@@ -69,9 +71,13 @@ unit_of = {}
 named = set()
 for name in cells:
     match = unit_pattern.match(name)
-    if match:
-        unit_of[name] = next(int(key[1:]) for key, value in match.groupdict().items() if value)
-        named.add(name)
+    if not match:
+        continue
+    for key, value in match.groupdict().items():
+        if value:
+            unit_of[name] = int(key[len("unit"):])
+            break
+    named.add(name)
 
 # UNITS BY CONNECTION
 # Logic cells lost their names in synthesis. Each takes the unit that most of its neighbours on small nets belong to,
@@ -134,16 +140,19 @@ mark = 0.012 * (x1 - x0)
 for x, y in pins:
     if min(x - x0, x1 - x) <= min(y - y0, y1 - y):
         inward = 1 if x - x0 < x1 - x else -1
-        picture.insert(pin_layer, pya.DBox(min(x, x + inward * mark), y - 0.03, max(x, x + inward * mark), y + 0.03))
+        end = x + inward * mark
+        picture.insert(pin_layer, pya.DBox(min(x, end), y - 0.03, max(x, end), y + 0.03))
     else:
         inward = 1 if y - y0 < y1 - y else -1
-        picture.insert(pin_layer, pya.DBox(x - 0.03, min(y, y + inward * mark), x + 0.03, max(y, y + inward * mark)))
+        end = y + inward * mark
+        picture.insert(pin_layer, pya.DBox(x - 0.03, min(y, end), x + 0.03, max(y, end)))
 
 # LEGEND
 # Units show their registers in the left half of the square and their logic in the right half.
 total = sum(counts.values())
-entries = [([register_layers[index], logic_layers[index]], f"{name}  {100.0 * counts[index] / total:.1f}%")
-           for index, (name, pattern, colour) in enumerate(UNITS)]
+entries = []
+for index, (name, pattern, colour) in enumerate(UNITS):
+    entries.append(([register_layers[index], logic_layers[index]], f"{name}  {100.0 * counts[index] / total:.1f}%"))
 entries.append(([other_layer], f"not assigned  {100.0 * counts['other'] / total:.1f}%"))
 entries.append(([macro_layer], "SRAM macros"))
 entries.append(([keepout_layer], "monitor keep-out with halo"))
