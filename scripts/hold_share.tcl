@@ -8,7 +8,10 @@ proc report_hold_share {} {
     set cell_area 0.0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match DECAP* [$master getName]]} {
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+            continue
+        }
+        if {[string match DECAP* [$master getName]]} {
             continue
         }
         set area [expr {[$master getWidth] * [$master getHeight] / $scale}]
@@ -20,8 +23,9 @@ proc report_hold_share {} {
     }
     set share [expr {$cell_area > 0 ? $hold_area / $cell_area : 1.0}]
     set pass [expr {$cell_area > 0 && $share < $hold_buffer_limit}]
-    puts [format "hold share: %s, %d buffers, %.1f um2 of %.1f um2 of cells, %.2f%% (limit %.0f%%)" \
-        [expr {$pass ? "PASS" : "FAIL"}] $hold_count $hold_area $cell_area [expr {100 * $share}] [expr {100 * $hold_buffer_limit}]]
+    set verdict [expr {$pass ? "PASS" : "FAIL"}]
+    puts [format "hold share: %s, %d buffers, %.1f um2 of %.1f um2 of cells, %.2f%% (limit %.0f%%)" $verdict \
+        $hold_count $hold_area $cell_area [expr {100 * $share}] [expr {100 * $hold_buffer_limit}]]
     return $pass
 }
 

@@ -44,6 +44,20 @@ proc report_field {text label file} {
     return $value
 }
 
+# An integer with commas between the thousands.
+proc grouped {number} {
+    regsub -all {\d(?=(\d{3})+$)} $number {&,}
+}
+
+# One line of the drop table.
+proc row_line {row verdict} {
+    lassign [dict get $row point] instance x y
+    format "%-16s %-6s %-5s %-4s %8.3f %8.3f %8.2f %7.2f  %-7s (%.1f, %.1f) %s" \
+        [dict get $row load] [dict get $row scene] [dict get $row scale] [dict get $row net] \
+        [expr {1e3 * [dict get $row power]}] [expr {1e3 * [dict get $row sram]}] \
+        [expr {1e3 * [dict get $row drop]}] [dict get $row percent] $verdict $x $y $instance
+}
+
 # Lowest VDD or highest VSS pin voltage of a voltage file: instance, x, y.
 proc worst_point {file net} {
     set channel [open $file]
@@ -487,11 +501,20 @@ try {
     foreach group {0 1 2 3} {
         delete_clock tree_$group
     }
-    lappend notes "Shift: registers by tree [join [lmap clock [lsort [dict keys $register_count]] {
-        string cat [expr {[string is integer $clock] ? "group $clock" : $clock}] " " [dict get $register_count $clock]
-    }] {, }]; SRAMs by tree [join [lmap clock [lsort -unique [dict values $macro_group]] {
-        string cat "group $clock " [llength [lsearch -all -exact [dict values $macro_group] $clock]]
-    }] {, }]."
+    set register_trees {}
+    foreach clock [lsort [dict keys $register_count]] {
+        if {[string is integer $clock]} {
+            lappend register_trees "group $clock [dict get $register_count $clock]"
+        } else {
+            lappend register_trees "$clock [dict get $register_count $clock]"
+        }
+    }
+    set macro_trees {}
+    foreach clock [lsort -unique [dict values $macro_group]] {
+        set count [llength [lsearch -all -exact [dict values $macro_group] $clock]]
+        lappend macro_trees "group $clock $count"
+    }
+    lappend notes "Shift: registers by tree [join $register_trees {, }]; SRAMs by tree [join $macro_trees {, }]."
 
     # GROUP LOADS
     # Each group is solved in its own slot. The slot with all four groups and the slot with none are only for the
@@ -506,8 +529,9 @@ try {
             lappend schedule [list $scene $group $cells $sram]
             set before [llength $rows]
             solve shift$group $scene $powers [list $judged_scale] $cells $sram
-            set percent [tcl::mathfunc::max {*}[lmap row [lrange $rows $before end] {dict get $row percent}]]
-            lappend shift_rows {*}[lrange $rows $before end]
+            set group_rows [lrange $rows $before end]
+            set percent [tcl::mathfunc::max {*}[lmap row $group_rows {dict get $row percent}]]
+            lappend shift_rows {*}$group_rows
             set rows [lrange $rows 0 [expr {$before - 1}]]
             if {$worst eq "" || $percent > [lindex $worst 1]} {
                 set worst [list $group $percent $cells $sram $powers]
@@ -552,21 +576,13 @@ try {
         if {[dict get $row scale] != $judged_scale} {
             set verdict "($verdict)"
         }
-        lassign [dict get $row point] instance x y
-        lappend lines [format "%-16s %-6s %-5s %-4s %8.3f %8.3f %8.2f %7.2f  %-7s (%.1f, %.1f) %s" \
-            [dict get $row load] [dict get $row scene] [dict get $row scale] [dict get $row net] \
-            [expr {1e3 * [dict get $row power]}] [expr {1e3 * [dict get $row sram]}] \
-            [expr {1e3 * [dict get $row drop]}] [dict get $row percent] $verdict $x $y $instance]
+        lappend lines [row_line $row $verdict]
     }
     lappend lines "" "Shift groups at $judged_scale times:" [format $format group corner scale rail "load mW" \
         "SRAM mW" "drop mV" "drop %" verdict "worst point (um)"]
     foreach row $shift_rows {
-        lassign [dict get $row point] instance x y
-        lappend lines [format "%-16s %-6s %-5s %-4s %8.3f %8.3f %8.2f %7.2f  %-7s (%.1f, %.1f) %s" \
-            [dict get $row load] [dict get $row scene] [dict get $row scale] [dict get $row net] \
-            [expr {1e3 * [dict get $row power]}] [expr {1e3 * [dict get $row sram]}] \
-            [expr {1e3 * [dict get $row drop]}] [dict get $row percent] \
-            [expr {[dict get $row percent] <= 100.0 * $drop_limit ? "PASS" : "FAIL"}] $x $y $instance]
+        set verdict [expr {[dict get $row percent] <= 100.0 * $drop_limit ? "PASS" : "FAIL"}]
+        lappend lines [row_line $row $verdict]
     }
 
     # Worse corner of each load and rail at the judged scale.
@@ -587,9 +603,15 @@ try {
         }
     }
 
-    set worst [lindex [lsort -real -decreasing -index 1 [lmap row $rows {
-        list $row [expr {[dict get $row scale] == $judged_scale ? [dict get $row percent] : -1}]
-    }]] 0 0]
+    # Worst row at the judged scale, the first of equal ones.
+    set worst ""
+    foreach row $rows {
+        set row_percent [expr {[dict get $row scale] == $judged_scale ? [dict get $row percent] : -1}]
+        if {$worst eq "" || $row_percent > $worst_percent} {
+            set worst $row
+            set worst_percent $row_percent
+        }
+    }
     set verdict [expr {$failed == 0 ? "PASS" : "FAIL"}]
     lappend lines "" [format "ir loads: %s worst %s %s %s %.2f mV, %.2f%% of %.2f V at %.2f times, limit %.0f%%,\
         %d rows over" $verdict [dict get $worst load] [dict get $worst scene] [dict get $worst net] \
@@ -637,10 +659,10 @@ try {
                 set toggles [expr {$toggles + $toggle_share * [dict get $register_count $group]}]
             }
             dict set energy $label [expr {($cells + $sram) * $slot}]
-            lappend table [list $name $clock $start [regsub -all {\d(?=(\d{3})+$)} $flops {&,}] \
-                [regsub -all {\d(?=(\d{3})+$)} [expr {round($toggles)}] {&,}] \
-                [format %.2f [expr {1e3 * ($cells + $sram)}]] [format %.2f [expr {1e3 * $sram}]] \
-                [format %.1f [dict get $energy $label]]]
+            set slot_power [format %.2f [expr {1e3 * ($cells + $sram)}]]
+            set slot_sram [format %.2f [expr {1e3 * $sram}]]
+            lappend table [list $name $clock $start [grouped $flops] [grouped [expr {round($toggles)}]] \
+                $slot_power $slot_sram [format %.1f [dict get $energy $label]]]
         }
         set widths [lmap column [lindex $table 0] {string length $column}]
         foreach line $table {
@@ -659,11 +681,17 @@ try {
             with all four in one slot and three slots idle, %.2f mW on average." [expr {4 * $slot / 1000.0}] \
             [string toupper $scene] $turns $together [expr {$turns / (4 * $slot) * 1e3}]] ""
     }
+    set group_registers {}
+    foreach group {0 1 2 3} {
+        lappend group_registers "group $group [dict get $register_count $group]"
+    }
+    set test_clock_registers 0
+    if {[dict exists $register_count test_clk]} {
+        set test_clock_registers [dict get $register_count test_clk]
+    }
     lappend schedule_lines [format "Toggles are half of the registers on each shifting tree: %s. The %d registers on\
         test_clk switch alike in every slot, the idle one included. The SRAM power holds the leakage of the SRAMs that\
-        do not shift." [join [lmap group {0 1 2 3} {
-            string cat "group $group " [dict get $register_count $group]
-        }] {, }] [expr {[dict exists $register_count test_clk] ? [dict get $register_count test_clk] : 0}]]
+        do not shift." [join $group_registers {, }] $test_clock_registers]
     set channel [open $directory/shift_schedule.rst w]
     puts $channel [join $schedule_lines \n]
     close $channel
