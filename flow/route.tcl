@@ -30,8 +30,8 @@ repair_antennas -jumper_only
 check_antennas -report_file $results/route/antenna.rpt
 
 # DETAILED ROUTE
-detailed_route -output_drc $results/route/drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1]
+lassign [split $signal_layers -] bottom_layer top_layer
+detailed_route -output_drc $results/route/drc.rpt -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 check_antennas -report_file $results/route/antenna.rpt
 
 # SAVE

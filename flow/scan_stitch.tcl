@@ -231,14 +231,17 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set size [llength $members]
   set last [expr {$size - 1}]
   set last_group [lindex $members end 1]
-  while {$last >= 0 && ([lindex $members $last 1] != $last_group || [scan_first_stage [$block findInst [lindex $members $last 0]]])} {
+  while {$last >= 0 && ([lindex $members $last 1] != $last_group
+      || [scan_first_stage [$block findInst [lindex $members $last 0]]])} {
     incr last -1
   }
   if {$last < 0} {
     error "scan stitch: chain $chain has no flop to end on"
   }
   if {$last != $size - 1} {
-    set members [concat [lrange $members 0 [expr {$last - 1}]] [lrange $members [expr {$last + 1}] end] [list [lindex $members $last]]]
+    set before_last [lrange $members 0 [expr {$last - 1}]]
+    set after_last [lrange $members [expr {$last + 1}] end]
+    set members [concat $before_last $after_last [list [lindex $members $last]]]
     dict set chains $chain $members
   }
 }
