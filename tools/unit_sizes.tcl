@@ -124,12 +124,15 @@ dict set units "" [dict merge [dict get $own $top] {count 1}]
 set total [subtree $top]
 
 # The totals must match the run's own results.
-set results [read [set channel [open $out/unit_results.txt]]]
+set channel [open $out/unit_results.txt]
+set results [read $channel]
 close $channel
-if {![regexp {\ncells (\d+)\n} $results whole run_cells] || ![regexp {\nregisters (\d+)\n} $results whole run_registers]} {
+if {![regexp {\ncells (\d+)\n} $results whole run_cells]
+    || ![regexp {\nregisters (\d+)\n} $results whole run_registers]} {
     error "unit sizes: no cell or register count in unit_results.txt"
 }
-if {[dict get $total cells] + [dict get $total macros] != $run_cells || [dict get $total registers] != $run_registers} {
+if {[dict get $total cells] + [dict get $total macros] != $run_cells
+    || [dict get $total registers] != $run_registers} {
     error "unit sizes: units add up to [dict get $total cells] cells, [dict get $total macros] macros and\
         [dict get $total registers] registers against $run_cells and $run_registers"
 }
@@ -150,9 +153,9 @@ foreach unit [lsort [dict keys $units]] {
 lappend order ""
 
 set rule "============================  =====  =======  =========  ==========  ==========  ======  ======"
-set rows [list $rule \
-    [format "%-28s  %5s  %7s  %9s  %10s  %10s  %6s  %6s" unit count cells registers "area (um2)" "scan (um2)" macros share] \
-    $rule]
+set header [format "%-28s  %5s  %7s  %9s  %10s  %10s  %6s  %6s" unit count cells registers "area (um2)" "scan (um2)" \
+    macros share]
+set rows [list $rule $header $rule]
 foreach unit $order {
     if {![dict exists $units $unit]} {
         continue
@@ -169,7 +172,8 @@ lappend rows [format "%-28s  %5s  %7s  %9s  %10s  %10s  %6s  %5.1f%%" total "" [
     [dict get $total macros] 100.0] $rule
 
 # The flat netlist, against which the hierarchical run is compared.
-set flat [read [set channel [open $::env(UNIT_FLAT_RESULTS)]]]
+set channel [open $::env(UNIT_FLAT_RESULTS)]
+set flat [read $channel]
 close $channel
 if {![regexp {\ncells (\d+)\n} $flat whole flat_cells] || ![regexp {\nregisters (\d+)\n} $flat whole flat_registers]
     || ![regexp {\narea ([\d.]+)\n} $flat whole flat_area] || ![regexp {\narea ([\d.]+)\n} $results whole run_area]} {

@@ -46,9 +46,15 @@ libs=$(for lib in $SYNTH_LIBS; do printf "'%s', " "$lib"; done | sed 's/, $//')
 clocks=$(for clock in $EQUIV_CLOCKS; do printf "'%s', " "$clock"; done | sed 's/, $//')
 constants=$(for input in $EQUIV_CONSTANTS; do printf "%s: 0, " "$input"; done | sed 's/, $//')
 resets=$(for input in $EQUIV_RESETS; do printf "%s: 0, " "$input"; done | sed 's/, $//')
-sed -e "s|@TOP@|$top|g" -e "s|@GOLDEN_X@|$golden_x|" -e "s|@LIBS@|$libs|" -e "s|@CLOCKS@|$clocks|" -e "s|@CONSTANTS@|$constants|" \
+sed -e "s|@TOP@|$top|g" \
+    -e "s|@GOLDEN_X@|$golden_x|" \
+    -e "s|@LIBS@|$libs|" \
+    -e "s|@CLOCKS@|$clocks|" \
+    -e "s|@CONSTANTS@|$constants|" \
     -e "s|@RESETS@|$resets|" \
-    -e "s|@THREADS@|$THREADS|" -e "s|@BUDGET@|$EQUIV_BUDGET_S|" tools/eqcheck/job.yaml > "$work/job.yaml"
+    -e "s|@THREADS@|$THREADS|" \
+    -e "s|@BUDGET@|$EQUIV_BUDGET_S|" \
+    tools/eqcheck/job.yaml > "$work/job.yaml"
 
 # PROOF
 # Only exit 0 is a proof; 1 is a difference and 2 or more is no answer.
