@@ -198,7 +198,7 @@ try {
     set corner_volts [dict create tt 0.70 ss 0.63]
     set corner_liberty [dict create tt TT ss SS]
 
-    # The specification's SRAM power for IR at full rate, in watts, leakage included.
+    # SRAM power at full rate in watts, leakage included
     set sram_full_rate [dict create fakeram_32x46 0.002 fakeram7_256x32 0.004 fakeregfile_128x64 0.004]
 
     # A shift edge of a group is spread over its own slot, one test_clk period of the shift constraints.

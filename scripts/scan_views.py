@@ -20,8 +20,7 @@ CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_")
 # The shift constraints are in the kit's Liberty time unit, 1 ps.
 SDC_UNIT_NS = 0.001
 
-# Edge counts of the test controller, from the interface specification (Test mode, Edge counts). L is the
-# longest chain.
+# Edge counts of the test controller, from the interface specification (Test mode, Edge counts).
 STARTUP_EDGES = 3
 CAPTURE_EDGES = 4
 EDGES_PER_ROUND = 4
