@@ -249,8 +249,47 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - scan shift passes, 292 captured bits unknown, all traced to the read data of the ten SRAMs; IR worst
        2.32% (VSS, SS, 1.25 times) with unknown register bits filled, func load 64.2 mW at TT; GDS equal to a second
        merge of its DEF in 20,542,210 records, dates aside; each broken case fails as it must
+   * - power-1
+     - f180f1c, layout of base-1
+     - sign-off's power check alone, three workloads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 59.88 mW on the triple-write workload (equal to release-1), 69.39 mW on reads, 30.32 mW in the light latency
+       run; registers and clock tree 26 to 27 mW in all three
+   * - exp-guides-1 to -7
+     - working tree after d31dd9f, netlist of release 1.0
+     - global and detailed route, trials of the floorplan
+     - +9.9 to +11.6 (global route)
+     - 0
+     - 
+     - 1,015 edges over the reduced capacity in final-4's flow; 484, 305, 465, 275, 176, 222 in the trials
+     - 0
+     - lane guides, then the monitor corridor cut from M5 to M7 down to M7, routability-driven placement and a
+       density of 0.56; partial blockages at the macro ends moved the crowding into the trackers and were dropped
+   * - final-5
+     - ddf2129 (gated RTL, guided floorplan), before the merge of the style branch
+     - final layout and GDS
+     - +1.5 (flow), +10.2 (sign-off, ``--only slack,electrical``)
+     - 0
+     - -39.5 shift at FF (flow), +13.5 (sign-off)
+     - 418 edges over the reduced capacity before repair; none over the real capacity
+     - 0
+     - 103,052 cells at synthesis, 15,294.5 um2; outline 150.768 x 210.600 um (31,751.7 um2); slack 54 of 54 and
+       electrical 19 of 19 pass in sign-off
+   * - power-2
+     - layout of final-5
+     - sign-off's power check alone, two workloads
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 45.02 mW on the triple-write workload (24.8% below release 1.0), 11.25 mW in the latency run (63% below)
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
-``release-1.rst``.
+``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``.
 No run is going on. The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) are in
 ``images/``.
