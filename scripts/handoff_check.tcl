@@ -23,7 +23,7 @@ proc read_figures {file} {
         switch [lindex $line 0] {
             "" {}
             die { set ::die [lrange $line 1 4] }
-            keepout { dict set ::keepout [lindex $line 1] [lrange $line 2 5] }
+            keepout { dict lappend ::keepout [lindex $line 1] [lrange $line 2 5] }
             port { dict set ::ports [lindex $line 1] [lindex $line 2] }
             slack { dict set slacks [lindex $line 1] [lrange $line end-1 end] }
             default { error "unknown line in $file: $line" }
@@ -123,7 +123,8 @@ foreach net {VDD VSS} {
     verdict [expr {$layers eq {M8 M9}}] "lef: $net on [expr {[llength $layers] ? [join $layers {, }] : "no layer"}]"
 }
 
-# Obstructions: every layer from M1 to M7 closed over the block, the keep-out layers open over the keep-out alone.
+# Obstructions: every layer from M1 to M7 closed over the block but where the routed block has its own obstructions,
+# which are the keep-out on M1 to M4 and the monitor's well and corridor above it.
 set obstructions {}
 foreach box [$master getObstructions] {
     dict lappend obstructions [[$box getTechLayer] getName] \
@@ -145,20 +146,21 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     set boxes [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]
     set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
     set covered [covered_area $boxes {*}$die]
-    if {$layer in $keepout_layers} {
-        if {![dict exists $keepout $layer]} {
-            verdict 0 "lef: no keep-out on $layer in the routed block"
-            continue
-        }
-        lassign [dict get $keepout $layer] hole_x0 hole_y0 hole_x1 hole_y1
-        set hole_area [expr {($hole_x1 - $hole_x0) * ($hole_y1 - $hole_y0)}]
-        set over_hole [covered_area $boxes $hole_x0 $hole_y0 $hole_x1 $hole_y1]
-        verdict [expr {$over_hole < 1e-6 && abs($covered - ($die_area - $hole_area)) < 1e-3}] \
-            [format "lef: %s obstructed over %.1f of %.1f um2, %.3f um2 over the keep-out" $layer $covered \
-                [expr {$die_area - $hole_area}] $over_hole]
-    } else {
-        verdict [expr {abs($covered - $die_area) < 1e-3}] [format "lef: %s obstructed over %.1f of %.1f um2" $layer $covered $die_area]
+    set holes [lsort -unique [expr {[dict exists $keepout $layer] ? [dict get $keepout $layer] : {}}]]
+    if {$layer in $keepout_layers && ![llength $holes]} {
+        verdict 0 "lef: no keep-out on $layer in the routed block"
+        continue
     }
+    set open_area 0.0
+    set over_holes 0.0
+    foreach hole $holes {
+        lassign $hole hole_x0 hole_y0 hole_x1 hole_y1
+        set open_area [expr {$open_area + ($hole_x1 - $hole_x0) * ($hole_y1 - $hole_y0)}]
+        set over_holes [expr {$over_holes + [covered_area $boxes {*}$hole]}]
+    }
+    verdict [expr {$over_holes < 1e-6 && abs($covered - ($die_area - $open_area)) < 1e-3}] \
+        [format "lef: %s obstructed over %.1f of %.1f um2, %.3f um2 over the block's %d openings" $layer $covered \
+            [expr {$die_area - $open_area}] $over_holes [llength $holes]]
 }
 
 # LIBERTY
