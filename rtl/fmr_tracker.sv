@@ -859,19 +859,20 @@ module fmr_tracker
   end
 
   // GATE CHECKS
-  // Whenever a gate's enable is low, the registers behind it would have kept their value.
+  // Whenever a gate's enable is low, the registers behind it would have kept their value. Case equality lets a
+  // register without a reset hold an unknown value in a four-state simulation.
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (reset_seen) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (!slot_enable[slot]) begin
-          assert (state_next[slot] == state[slot]);
-          assert (generation_next[slot] == generation[slot]);
-          assert (attempt_next[slot] == attempt[slot]);
-          assert (pending_next[slot] == pending[slot]);
-          assert (unsent_next[slot] == unsent[slot]);
-          assert (age_next[slot] == age[slot]);
-          assert (remote_error_next[slot] == remote_error[slot]);
+          assert (state_next[slot] === state[slot]);
+          assert (generation_next[slot] === generation[slot]);
+          assert (attempt_next[slot] === attempt[slot]);
+          assert (pending_next[slot] === pending[slot]);
+          assert (unsent_next[slot] === unsent[slot]);
+          assert (age_next[slot] === age[slot]);
+          assert (remote_error_next[slot] === remote_error[slot]);
         end
       end
       assert (quiet_enable || quiet_count == 10'(QUIET_CYCLES));
