@@ -288,6 +288,27 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - 45.02 mW on the triple-write workload (24.8% below release 1.0), 11.25 mW in the latency run (63% below)
+   * - ci-4
+     - bb05282, clean clone, empty HOME, no copy of the locked files beside it
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes in 13.9 minutes; lock not applicable without the locked copy, design, bench (16), coverage, mutants,
+       placement, sdc (30), constrained (26) and exceptions (3) pass; equivalence of the placed netlist passes
+   * - checks-5
+     - eb3142c and the commit after it, layout of final-5
+     - ``make -k project-checks``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - floorplan, hold share (2.93%), scan report, vt share and hand-off read-back pass with their broken cases (the
+       read-back after its LEF rule learned the monitor's openings); scan shift simulation fails with 3,954 errors,
+       reset-x exits 1 on gate checks that compare unknown values, ir-loads stopped on the tracker's gate check
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``.

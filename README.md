@@ -8,25 +8,34 @@ about 102,000 cells, with scan in 16 chains on four staggered shift clocks.
 
 <img src="doc/images/fmr_layout.png" width="420" alt="placed cells of fmr by unit">
 
-The placed cells of run final-4 by unit, without wires (`make run-pictures LAYOUT_RUN=final-4`): lane 0's macro row
-along the south edge, lane 1's along the north, the monitor keep-out at 40% of the width and 60% of the height. The
-routed layout, the global-route congestion and the IR maps of the same run are in `runs/images/`. The release run
-release-1 (4000a85) rebuilt the same layout: its routed DEF has the same SHA-256 sum as final-4's.
+The placed cells of run final-5 by unit, without wires (`make run-pictures LAYOUT_RUN=final-5`): lane 0's tracker in
+the south band along its macro row, lane 1's in the north band along its own, the crossbar at the east edge between
+them and replica steering west of it, with the monitor keep-out at 40% of the width and 60% of the height. The routed
+layout and the global-route congestion of the same run are in `runs/images/`.
 
-**Status: release 1.0, commit 4000a85.** Run release-1 cloned that commit into an empty build folder and ran
-`make signoff THREADS=8 SIGNOFF_ARGS=--release` with an empty HOME. In 185.5 minutes it synthesized the RTL, ran the
-layout flow to the merged GDS, built every hand-off view, printed
-`SIGNOFF PASS fmr: 30 passed; not applicable: frozen, antenna, levels, faults` with nothing pending and its record
-check against `runs/signoff.csv` passing, and passed the project's own checks. `doc/release.rst` is the release
-note, and `runs/release-1.rst` holds the run's record. The commits after 4000a85 change only documents and run
-records. No run is going on at this commit.
+**Status: release 1.0 is commit 4000a85, signed off; release 1.1 is in progress and not signed off.** Run release-1
+cloned 4000a85 into an empty build folder and ran the whole flow and sign-off, which printed
+`SIGNOFF PASS fmr: 30 passed; not applicable: frozen, antenna, levels, faults`; `doc/release.rst` is its release
+note. Release 1.1 gates the register clocks to cut power. Its RTL, floorplan and views are committed, and its first
+layout final-5 has passed sign-off's slack, electrical and power checks run alone and the CI checks, with the power of
+the triple-write workload down 24.8% to 45.02 mW. The whole sign-off with `--record` and the release run from a
+clean checkout have not run on it yet. No run is going on at this commit.
 
-Closed: the 16-entry RTL and its re-freeze, the outline goals, timing in every mode and corner, clocks at the port
-registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the hand-off views
-with their read-back check, the release from a clean checkout, and the Murphi models (`make model`, run model-1 at
-22af78f).
+Closed in release 1.0: the 16-entry RTL and its re-freeze, the outline goals, timing in every mode and corner, clocks
+at the port registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the
+hand-off views with their read-back check, the release from a clean checkout, and the Murphi models (`make model`,
+run model-1 at 22af78f).
 
 ## RTL freeze
+
+Release 1.1 changes the frozen RTL for power, with the reason in the plan's section on register clock gating: 379
+clock gates on the register banks that hold their value in most cycles, with no change at the ports. Synthesis gives
+103,052 cells (14,455 registers) and 15,294.5 um2 (final-5), against 101,845 cells and 15,071.7 um2 in release 1.0.
+The gates and their enables add cells, and the banks that now load on a gated clock lose their hold multiplexers.
+The outline follows the netlist: 150.768 x 210.600 um (31,751.7 um2, ratio 1.397), within the locked goals.
+
+The text below on the freeze is that of release 1.0.
+
 
 The RTL is frozen at commit 6d147a4. The range table went from 24 to 16 entries there, because synthesis had given
 about twice the planned cells and 16 is the count of the accepted range nearest the plan. Two assertions that judged
@@ -38,35 +47,32 @@ review finding or a failing test.
 
 ## Targets and results
 
-Each figure names its run (see `runs/runs.rst`). release-1 is the release run at 4000a85 from a clean checkout:
-synthesis, the layout flow, the views, the whole sign-off and the project checks. Its layout is that of final-4 (the
-same DEF, netlist and chain file; the GDS differs only in its dates), and its figures equal those of signoff-4, the
-recorded whole run at 7f7f699, and of checks-4. synth-3 and final-4 are the first runs of the 16-entry RTL frozen at
-6d147a4.
+Each figure names its run (see `runs/runs.rst`). release-1 is the release run of 1.0 at 4000a85 from a clean checkout,
+with the whole sign-off and the project checks. The release 1.1 column comes from the layout final-5 of the gated RTL
+(built at ddf2129 and rebuilt byte for byte at caf0533 after the style merge), from sign-off checks run alone
+on it (`--only slack,electrical` and `--only power`, runs final-5 and power-2), from the CI checks on a clean clone
+(ci-4) and from `make project-checks` (checks-5). A blank means that the check has not run on final-5 yet.
 
-| target | specification | measured | run |
+| target | specification | release 1.0 (release-1) | release 1.1 work (final-5) |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C with OCV | 1.0 GHz; func, shift and capture | met in every mode and corner: worst +20.2 ps (func, SS; outputs +60.2 ps); shift +900 ps and capture +849 ps at SS | release-1 |
-| Hold, FF and every corner | no negative slack, 8 ps uncertainty | met in every mode and corner: worst +13.5 ps at FF | release-1 |
-| Port budgets, uncertainty, derates | as specified, every mode | sign-off's sdc, constrained and exceptions checks pass (30, 26 and 3 items) | release-1 |
-| Clocks at the port registers | near their mean arrival (sign-off: within 5% of the period) | within 11.5 ps of the mean at every corner (limit 50 ps); clock slew at most 27 ps at TT (limit 60) | release-1 |
-| Read throughput | 2.0 requests per cycle | 2.000 | bench `+test=read_throughput`, release-1 |
-| Write copies, triple-replicated writes | 4.0 per cycle | 4.000 | bench `+test=write_workload`, release-1 |
-| Request to first egress copy | at most 12 cycles | 10 | bench `+test=latency`, release-1 |
-| Last ack to completion | at most 6 cycles | 6 | bench `+test=latency`, release-1 |
-| Coverage | 90% of lines and branches | lines 99.59%, branches 98.08%, no exclusions; mutants 29 of 30 caught | release-1 |
-| Cells | about 50,000 (estimate); sign-off allows 1.5 times the locked 100,000 | 101,845 at synthesis; the plan gives the size of each unit | release-1 |
-| Outline | 1.4 times as tall as wide, 52% utilization; at most 31,961 um2, ratio 1.39 to 1.41 | 149.688 x 209.520 um (1.400, 31,363 um2), 52% by the floorplan's estimate, 56% after hold repair | release-1 |
-| Keep-out | 25 um square at (0.4 W, 0.6 H), 2 um halo, no cells or M1 to M4 | blocked for cells and M1 to M4 routing; `make floorplan-check` passes | release-1 |
-| Pins and layers | requests and completions west, egress and acks east, M4 and M6; signals M1 to M7 | as specified; `make floorplan-check` and sign-off's routing check pass | release-1 |
-| SLVT share | at most 25% of cells | 0 of 114,795 cells (`make vt-share`) | release-1 |
-| Scan | 16 chains, 4 per group, within 5%, lockup latch at each crossing | 16 chains of 903 and 904 flops, 9 lockup latches; shift simulation from the hand-off chain and group files passes | release-1 |
-| Hold-fix buffers | under 8% of cell area, both modes | 1.57% (3,448 buffers, 237.7 um2) | release-1 |
-| Static IR drop, functional peak | 3% per rail at 1.25 times | 2.32% VSS, 1.78% VDD of 0.63 V at SS; 1.91% and 1.44% of 0.7 V at TT (`make ir-loads`); sign-off's IR check at 1.0 times: VDD 0.77%, VSS 1.27% of 0.7 V at 59.9 mW (limit 2.4%) | release-1 |
-| Static IR drop, shift load | 3% per rail at 1.25 times | 0.81% VSS, 0.70% VDD at SS (group 2) | release-1 |
-| No unknown control output after reset | four-state run | passes on the RTL, the synthesized and the final netlist (`make reset-x`, `make reset-x-netlist`) | release-1 |
-| DRC, LVS | no class of error beyond a stock block's | both pass; routing 0 opens, 0 shorts, 0 rule violations | release-1 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, chains and groups | built by `make handoff`; `make handoff-check` passes; the committed text views equal the built ones (sign-off's rebuilt check) | release-1 |
+| Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture | met everywhere: worst +20.2 ps (func, SS) | met everywhere: worst +10.2 ps (func, SS, a scan input to an SI pin); slack 54 of 54 |
+| Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +13.5 ps at FF | worst +13.5 ps at FF (func), +14.0 ps (shift) |
+| Power, triple-write workload, func, TT | release 1.1 aim: at most 47.9 mW, 20% below 1.0 | 59.88 mW (power-1) | 45.02 mW, 24.8% below (power-2) |
+| Power, light load (latency run) | given beside the aim | 30.32 mW (power-1) | 11.25 mW, 63% below (power-2) |
+| Port budgets, uncertainty, derates | as specified, every mode | sdc, constrained, exceptions pass | sdc 30, constrained 26, exceptions 3 pass on the placed layout (ci-4, early run) |
+| Clocks at the port registers | within 5% of the period of their mean | within 11.5 ps (limit 50) | |
+| Read throughput, write copies | 2.0 requests, 4.0 copies per cycle | 2.000, 4.000 | 2.000, 4.000 (bench on the RTL, ci-4) |
+| Latencies | at most 12 and 6 cycles | 10 and 6 | 10 and 6 (ci-4) |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 99.59%, 98.08%; 29 of 30 | pass (ci-4); the units' and tracker's own runs gave 26 and 27 of 30, control 17 of 20 |
+| Cells at synthesis | sign-off allows 1.5 times the locked 100,000 | 101,845, 15,071.7 um2 | 103,052, 15,294.5 um2 |
+| Outline | ratio 1.39 to 1.41, at most 31,961 um2 | 149.688 x 209.520 um (31,363 um2) | 150.768 x 210.600 um (31,752 um2, 1.397) |
+| Keep-out and monitor access | 25 um square, 2 um halo, no cells or M1 to M4 | M1 to M4 kept free; no way out above | also no M8, M9 over the square, a well free of M5 to M7 and a corridor on M7 to the north edge; `make floorplan-check` passes and fails on its broken case (checks-5) |
+| Pins and layers | as specified | pass | pass (`make floorplan-check`, checks-5) |
+| Scan | 16 chains within 5%, lockup latches | 903 and 904 flops, 9 latches | 16 chains, longest 904, 9 latches (checks-5) |
+| Hold-fix buffers | under 8% of cell area | 1.57% | 2.93% (7,355 buffers, checks-5) |
+| IR drop, both loads | 3% per rail at 1.25 times | 2.32% func, 0.81% shift | |
+| DRC, LVS, equivalence | as specified | pass | router: 0 violations; equivalence of the placed netlist passes (ci-4); DRC, LVS not run |
+| Hand-off views | built and read back | pass | built and committed; `make handoff-check` passes every corner and mode within 10 ps and fails on its broken views (checks-5) |
 
 ## Using it
 
@@ -104,23 +110,33 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 ## Open
 
-- The cell count is about twice the planned 50,000 (101,845 at synthesis with 16 range entries). Sign-off's size
-  check passes against the locked 100,000 cells. The plan's unit table shows where the cells are: the two trackers
-  hold 61% and the crossbar 17%, and every flop of the kit needs an inverter behind it where its true output is read.
-- One mutant survives and stays listed: the write clock gate of lane 1's word-0 tracker context register file on the
-  inverted clock writes half a cycle early. The tracker never reads and writes the same context entry in one cycle
-  (a written slot is reserved, a read slot is expired or queued), so no port transfer can show it.
-- The LEF obstructs M5 to M7 over the whole block, the keep-out included, because the block's straps and signal wires
-  run there. The monitor can use M1 to M4 inside its square, but a route from it to the chip below M8 has not been
-  planned.
-- The committed Liberty views are about 6.5 MB each, since they carry the arcs of all three modes for 1,216 ports.
-  The read-back check compares only the SS view with flat timing (worst port 7.4 ps apart, at `req0_tvalid`), the
-  models leave out the one `-to` exception, and their delay arcs carry no derate (the integration notes list this).
-- In release 1.0's functional IR activity 1,642 register bits that the write workload leaves without a value count
-  as still. They now take their bank's toggle rate, and run base-1 (f180f1c) gave the same worst drop, 2.32%.
-- The documents had a style pass against the project's style rule (brief engineering notes in complete sentences,
-  results in tables, comments mostly short labels, each verification figure given once); the code (RTL, bench, scripts) had none
-  beyond the removal of duplicated code, and was left as it is at release 1.0.
-- CI (`.ci/run` with an empty HOME) passed on clean clones of 478f586 (ci-1), 9144a24 (ci-2) and 04a0aa8 (ci-3) in
-  12.6, 12.7 and 14.9 minutes on this machine with nothing else running. The early sign-off's constraint audits take
-  most of it, so its time follows the machine.
+Release 1.1 is not signed off. What stands open, from the checks run on final-5:
+
+- The whole sign-off with `--record` and the release run from a clean checkout (`make signoff
+  SIGNOFF_ARGS=--release`, which now keeps to one parallel tool and prints the machine's peak memory) have not run
+  on the gated layout. Sign-off's slack, electrical and power checks passed there when run alone; the clocks, IR,
+  DRC, LVS, gate-level simulation, equivalence of the final netlist, structure, crossings and rebuilt checks have not.
+- `make project-checks` on final-5 (checks-5): floorplan, hold share, scan report, vt share, hand-off read-back and
+  their broken cases pass. Three fail and stay open:
+  - The scan shift simulation from the hand-off chain files reports 3,954 errors on the final netlist. The chains
+    now run through flops behind the new clock gates; the simulation has no cell delays, and we suspect that a shift
+    edge reaching a gated flop after its ungated neighbour has changed is read as an error. Not yet diagnosed.
+  - The four-state reset run (`make reset-x`) prints PASS for the control outputs but exits 1, because the gate
+    checks of the configuration unit and the crossbar compare unknown values after reset. The tracker's checks were
+    changed to case equality for this; the other two were not yet.
+  - `make ir-loads` stopped because the IR activity run hit the tracker's gate check on an unknown value. That check
+    is fixed at this commit, but the IR figures of both loads have not been taken again on final-5.
+- The flow's timer reads the scan input paths of gated chain heads against a clock reference 45.7 ps early in shift
+  at FF, so the flow pads them with hold cells (7,355 hold buffers, 2.93% of cell area, against 3,448 in release 1.0)
+  that sign-off does not need. `runs/final-5.rst` gives the paths.
+- The global route of final-5 runs over the reserved 25% of capacity in 418 GCell edges, all with free tracks, in the
+  trackers' bands (1,015 in release 1.0). Detailed routing ends with no violation.
+- Mutants: the runs on the gated RTL catch 26 or 27 of 30 (at least 26 needed) and 17 of 20 in control logic (at
+  least 14), against 29 of 30 in release 1.0. Survivors on the gated RTL: a crossbar queue gate's enable stuck at 1
+  and a tracker slot gate's scan input inverted (both only cost power), a write-pointer bit behind a closed queue
+  gate, three terms of the crossbar's copy selection, and mutants in the descriptor SRAM wrapper and the test clock
+  generator. The bench is locked, so their better tests wait for the next functional job.
+- The integration notes' pin and grid tables still come from final-4 and have not been regenerated for final-5.
+- From release 1.0 and still open: the cell count is about twice the planned 50,000 (sign-off's size check passes
+  against the locked 100,000), and one context-regfile clock mutant cannot be caught at the ports.
+- CI (`.ci/run` with an empty HOME) passed on a clean clone of bb05282 (ci-4) in 13.9 minutes.
