@@ -309,6 +309,16 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - floorplan, hold share (2.93%), scan report, vt share and hand-off read-back pass with their broken cases (the
        read-back after its LEF rule learned the monitor's openings); scan shift simulation fails with 3,954 errors,
        reset-x exits 1 on gate checks that compare unknown values, ir-loads stopped on the tracker's gate check
+   * - ci-5
+     - 2027065, clean clone, empty HOME, no copy of the locked files beside it
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (exit 0) in about 17 minutes; design, bench, coverage, mutants, placement, sdc, constrained and
+       exceptions pass; equivalence of the placed netlist passes
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``.

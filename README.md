@@ -139,4 +139,5 @@ Release 1.1 is not signed off. What stands open, from the checks run on final-5:
 - The integration notes' pin and grid tables still come from final-4 and have not been regenerated for final-5.
 - From release 1.0 and still open: the cell count is about twice the planned 50,000 (sign-off's size check passes
   against the locked 100,000), and one context-regfile clock mutant cannot be caught at the ports.
-- CI (`.ci/run` with an empty HOME) passed on a clean clone of bb05282 (ci-4) in 13.9 minutes.
+- CI (`.ci/run` with an empty HOME) passed on clean clones of bb05282 (ci-4, 13.9 minutes) and 2027065 (ci-5, about
+  17 minutes).
