@@ -17,7 +17,7 @@ layout and the global-route congestion of the same run are in `runs/images/`.
 cloned 4000a85 into an empty build folder and ran the whole flow and sign-off, which printed
 `SIGNOFF PASS fmr: 30 passed; not applicable: frozen, antenna, levels, faults`; `doc/release.rst` is its release
 note. Release 1.1 gates the register clocks to cut power. Its RTL, floorplan and views are committed, and its first
-layout final-5 has passed sign-off's slack, electrical and power checks run alone and the CI checks, with the power of
+layout final-5 (built at ddf2129, rebuilt identically at caf0533) has passed sign-off's slack, electrical and power checks run alone and the CI checks, with the power of
 the triple-write workload down 24.8% to 45.02 mW. The whole sign-off with `--record` and the release run from a
 clean checkout have not run on it yet. No run is going on at this commit.
 
@@ -30,7 +30,7 @@ run model-1 at 22af78f).
 
 Release 1.1 changes the frozen RTL for power, with the reason in the plan's section on register clock gating: 379
 clock gates on the register banks that hold their value in most cycles, with no change at the ports. Synthesis gives
-103,052 cells (14,455 registers) and 15,294.5 um2 (final-5), against 101,845 cells and 15,071.7 um2 in release 1.0.
+103,052 cells (14,455 registers) and 15,294.5 um2 (synthesis of final-5 at ddf2129), against 101,845 cells and 15,071.7 um2 in release 1.0.
 The gates and their enables add cells, and the banks that now load on a gated clock lose their hold multiplexers.
 The outline follows the netlist: 150.768 x 210.600 um (31,751.7 um2, ratio 1.397), within the locked goals.
 
