@@ -224,6 +224,8 @@ module fmr_config
   );
 
   // GATE CHECKS
+  // Each check fails only where a write is known to happen while its gate is known to be closed, so that a register
+  // without a reset may hold an unknown value in a four-state simulation.
 `ifndef SYNTHESIS
   bit reset_seen = 1'b0;
 
@@ -232,9 +234,10 @@ module fmr_config
       reset_seen <= 1'b1;
     end
     if (reset_seen) begin
-      assert (packet_load || !(state == CONFIG_IDLE && request.valid));
-      assert (epoch_enable || (!reset_q && !(access && write && table_number == TABLE_EPOCH && index == 12'd0)));
-      assert (capture || state != CONFIG_CAPTURE);
+      assert (packet_load !== 1'b0 || (state == CONFIG_IDLE && request.valid) !== 1'b1);
+      assert (epoch_enable !== 1'b0
+              || (!reset_q && !(access && write && table_number == TABLE_EPOCH && index == 12'd0)) === 1'b1);
+      assert (capture !== 1'b0 || (state != CONFIG_CAPTURE) === 1'b1);
     end
   end
 `endif

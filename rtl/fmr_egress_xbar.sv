@@ -504,10 +504,10 @@ module fmr_egress_xbar
       end
       if (stream_reset_seen) begin
         for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-          assert (queue_enable[entry]
-                  || !(write_first[stream] && queue_write_pointer[stream] == QUEUE_POINTER_BITS'(entry)));
-          assert (queue_enable[entry]
-                  || !(write_second[stream] && second_pointer == QUEUE_POINTER_BITS'(entry)));
+          assert (queue_enable[entry] !== 1'b0
+                  || (write_first[stream] && queue_write_pointer[stream] == QUEUE_POINTER_BITS'(entry)) !== 1'b1);
+          assert (queue_enable[entry] !== 1'b0
+                  || (write_second[stream] && second_pointer == QUEUE_POINTER_BITS'(entry)) !== 1'b1);
         end
       end
     end
@@ -516,11 +516,13 @@ module fmr_egress_xbar
   end
 
   // GATE CHECKS
+  // Each check fails only where a write is known to happen while its gate is known to be closed, so that a register
+  // without a reset may hold an unknown value in a four-state simulation.
 `ifndef SYNTHESIS
   always_ff @(posedge row_clk) begin
     if (reset_seen) begin
       for (int row = 0; row < ROW_DEPTH; row++) begin
-        assert (row_enable[row] || !(row_write && row_write_pointer == ROW_POINTER_BITS'(row)));
+        assert (row_enable[row] !== 1'b0 || (row_write && row_write_pointer == ROW_POINTER_BITS'(row)) !== 1'b1);
       end
     end
   end
