@@ -307,8 +307,10 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - floorplan, hold share (2.93%), scan report, vt share and hand-off read-back pass with their broken cases (the
-       read-back after its LEF rule learned the monitor's openings); scan shift simulation fails with 3,954 errors,
-       reset-x exits 1 on gate checks that compare unknown values, ir-loads stopped on the tracker's gate check
+       read-back after its LEF rule learned the monitor's openings); reset-x exits 1 on gate checks that compare
+       unknown values, ir-loads stopped on the tracker's gate check. This row first said that the scan shift
+       simulation failed with 3,954 errors: those errors are the broken case's (``scan-sim-broken``, which must fail);
+       ``scan-sim`` itself passed in this run (see checks-6)
    * - ci-5
      - 2027065, clean clone, empty HOME, no copy of the locked files beside it
      - ``.ci/run``
@@ -319,6 +321,19 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - passes (exit 0) in about 17 minutes; design, bench, coverage, mutants, placement, sdc, constrained and
        exceptions pass; equivalence of the placed netlist passes
+   * - checks-6
+     - a7551e8 and the gate checks of fmr_config and fmr_egress_xbar in X-safe form, layout of final-5 (synthesis
+       reran and wrote the same netlist, byte for byte, so no layout stage was redone)
+     - ``make -k project-checks THREADS=8``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check passes and fails on its broken input, 11.0 minutes: floorplan, hold share 2.93%, scan report,
+       scan shift (184 captured bits unknown, all from SRAM read data; broken netlist 3,954 errors, broken chain file
+       16), reset-x on RTL, synthesized and final netlist, IR of both loads (worst 2.52% on VSS, func at SS, 1.25
+       times; limit 3%), SLVT 0%, hand-off read-back, excerpt broken case
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``.
