@@ -95,7 +95,7 @@ module fmr_egress_xbar
   end
 
   // ROW BUFFER
-  row_t                        rows [ROW_DEPTH];
+  row_t [ROW_DEPTH-1:0]        rows;
   logic [ROW_POINTER_BITS-1:0] row_write_pointer;
   logic [ROW_POINTER_BITS-1:0] row_read_pointer;
   logic [ROW_POINTER_BITS:0]   row_count;
@@ -350,7 +350,7 @@ module fmr_egress_xbar
   end
 
   // STREAM QUEUES AND PORT REGISTERS
-  copy_t                         queues [STREAMS][QUEUE_DEPTH];
+  copy_t [STREAMS-1:0][QUEUE_DEPTH-1:0] queues;
   logic [QUEUE_POINTER_BITS-1:0] queue_write_pointer [STREAMS];
   logic [QUEUE_POINTER_BITS-1:0] queue_read_pointer [STREAMS];
   logic [STREAMS-1:0]            queue_pop;

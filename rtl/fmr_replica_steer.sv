@@ -48,7 +48,7 @@ module fmr_replica_steer
   // LOAD COUNTS
   // Every change of a cycle lands in one update: two picks, the two sides of a reissue and
   // one finished read per lane.
-  logic [8:0]        counts [NODES];
+  logic [NODES-1:0][8:0] counts;
   logic [8:0]        counts_next [NODES];
   logic signed [10:0] counts_sum [NODES];
 

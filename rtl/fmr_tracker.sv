@@ -71,13 +71,13 @@ module fmr_tracker
   endfunction
 
   // SLOT REGISTERS
-  slot_state_t state [SLOTS];
-  generation_t generation [SLOTS];
-  logic [1:0]  attempt [SLOTS];
-  logic [2:0]  pending [SLOTS];        // acks still expected
-  logic [2:0]  unsent [SLOTS];         // copies not yet taken by an egress port
-  logic [1:0]  age [SLOTS];
-  logic        remote_error [SLOTS];
+  slot_state_t [SLOTS-1:0] state;
+  generation_t [SLOTS-1:0] generation;
+  logic [SLOTS-1:0][1:0] attempt;
+  logic [SLOTS-1:0][2:0] pending;        // acks still expected
+  logic [SLOTS-1:0][2:0] unsent;         // copies not yet taken by an egress port
+  logic [SLOTS-1:0][1:0] age;
+  logic [SLOTS-1:0] remote_error;
 
   // QUIET TIME AFTER RESET
   logic [9:0] quiet_count;
