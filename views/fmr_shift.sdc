@@ -56,134 +56,134 @@ set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_n
 
 # SCAN CHAINS
 # Chain c belongs to group c / 4.
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_in[0]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_in[0]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_out[0]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_out[0]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_in[1]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_in[1]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_out[1]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_out[1]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_in[2]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_in[2]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_out[2]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_out[2]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_in[3]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_in[3]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_out[3]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_out[3]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_in[0]}]
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_in[0]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_out[0]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_out[0]}]
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_in[1]}]
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_in[1]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_out[1]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_out[1]}]
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_in[2]}]
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_in[2]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_out[2]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_out[2]}]
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_in[3]}]
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_in[3]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_out[3]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_out[3]}]
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_in[4]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_in[4]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_out[4]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_out[4]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_in[5]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_in[5]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_out[5]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_out[5]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_in[6]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_in[6]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_out[6]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_out[6]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_in[7]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_out[7]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_out[7]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[0][66]$_DFFE_PP_/CLK}] -max 4000 \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.rows[1103]$_DFFE_PP_/CLK}] -max 4000 \
     [get_ports {scan_in[8]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[0][66]$_DFFE_PP_/CLK}] -min 0 \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.rows[1103]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {scan_in[8]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_out[8]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_out[8]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[0][66]$_DFFE_PP_/CLK}] -max 4000 \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.rows[1103]$_DFFE_PP_/CLK}] -max 4000 \
     [get_ports {scan_in[9]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[0][66]$_DFFE_PP_/CLK}] -min 0 \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.rows[1103]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {scan_in[9]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_out[9]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_out[9]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[0][66]$_DFFE_PP_/CLK}] -max 4000 \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.rows[1103]$_DFFE_PP_/CLK}] -max 4000 \
     [get_ports {scan_in[10]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[0][66]$_DFFE_PP_/CLK}] -min 0 \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.rows[1103]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {scan_in[10]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_out[10]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_out[10]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[0][66]$_DFFE_PP_/CLK}] -max 4000 \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.rows[1103]$_DFFE_PP_/CLK}] -max 4000 \
     [get_ports {scan_in[11]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[0][66]$_DFFE_PP_/CLK}] -min 0 \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.rows[1103]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {scan_in[11]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_out[11]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_out[11]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[2][1][51]$_DFFE_PP_/CLK}] \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_range_table.g_entry[6].u_boundary.q[24]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_in[12]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[2][1][51]$_DFFE_PP_/CLK}] \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_range_table.g_entry[6].u_boundary.q[24]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_in[12]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -max 4000 [get_ports {scan_out[12]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[94][7]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.generation[831]$_SDFFE_PP0P_/CLK}] \
     -min 0 [get_ports {scan_out[12]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[2][1][51]$_DFFE_PP_/CLK}] \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_range_table.g_entry[6].u_boundary.q[24]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_in[13]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[2][1][51]$_DFFE_PP_/CLK}] \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_range_table.g_entry[6].u_boundary.q[24]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_in[13]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_out[13]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_out[13]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[2][1][51]$_DFFE_PP_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_out[13]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_out[13]}]
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_range_table.g_entry[6].u_boundary.q[24]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_in[14]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[2][1][51]$_DFFE_PP_/CLK}] \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_range_table.g_entry[6].u_boundary.q[24]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_in[14]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_out[14]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_out[14]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[2][1][51]$_DFFE_PP_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_out[14]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_out[14]}]
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_range_table.g_entry[6].u_boundary.q[24]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_in[15]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[2][1][51]$_DFFE_PP_/CLK}] \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_range_table.g_entry[6].u_boundary.q[24]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -max 4000 [get_ports {scan_out[15]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_replica_steer.due_increment[2]$_DFF_P_/CLK}] \
-    -min 0 [get_ports {scan_out[15]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -max 4000 \
+    [get_ports {scan_out[15]}]
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.age[188]$_DFFE_PP_/CLK}] -min 0 \
+    [get_ports {scan_out[15]}]
 
 # FUNCTIONAL PORTS AND RESET
 # The outputs change with the group that drives them and are timed against test_clk.
