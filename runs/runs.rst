@@ -334,8 +334,28 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
        scan shift (184 captured bits unknown, all from SRAM read data; broken netlist 3,954 errors, broken chain file
        16), reset-x on RTL, synthesized and final netlist, IR of both loads (worst 2.52% on VSS, func at SS, 1.25
        times; limit 3%), SLVT 0%, hand-off read-back, excerpt broken case
+   * - signoff-5
+     - 22b2bf7, layout of final-5
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8``, one tool at a time
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped by us after 50 minutes: lock, rebuilt, size, design, structure, lvs, equiv and placement passed, but
+       the RTL check failed (its reader left 17 gated arrays as memories with one write clock per element); see
+       ``final-6.rst``
+   * - final-6
+     - 4e5e64b (the gated banks as packed arrays)
+     - final layout and GDS
+     - +9.6 (flow)
+     - 0
+     - +9.4 func, -35.1 shift at FF (flow)
+     - 2,845 edges over the reduced capacity before repair, 3,683 after; none over the real capacity
+     - 0
+     - 101,690 cells at synthesis, 15,184.9 um2; outline 150.336 x 210.600 um (31,660.8 um2); 6,135 hold buffers
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
-``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``.
-No run is going on. The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) are in
-``images/``.
+``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``.
+The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
+final-6 (placement by unit, routed layout, global-route congestion) are in ``images/``, with final-5's congestion map.
