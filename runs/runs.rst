@@ -354,6 +354,18 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 2,845 edges over the reduced capacity before repair, 3,683 after; none over the real capacity
      - 0
      - 101,690 cells at synthesis, 15,184.9 um2; outline 150.336 x 210.600 um (31,660.8 um2); 6,135 hold buffers
+   * - checks-7
+     - df2408f, layout of final-6, beside the sign-off run signoff-6
+     - ``make -k project-checks THREADS=4``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every check passes and fails on its broken input, 11.7 minutes: floorplan, hold share 2.66% (6,135 buffers),
+       scan report, scan shift (292 captured bits unknown, all from SRAM read data), reset-x on RTL, synthesized and
+       final netlist, IR of both loads (worst 2.51% on VSS, func at SS, 1.25 times; limit 3%), SLVT 0%, hand-off
+       read-back
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``.
