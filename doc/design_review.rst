@@ -74,8 +74,9 @@ that part of it has not run or has failed.
        low.
        Capture pulses all four groups together from rest. The interface document gives the controller's edge counts.
      - Scan shift simulation of load, capture and unload, counting each group's edges and checking every crossing
-     - passes: ``make scan-sim`` on the final netlist of final-5 in checks-6, from the hand-off chain and group files.
-       Not run on final-6 yet
+     - passes: ``make scan-sim`` on the final netlist of final-6 in checks-7, from the hand-off chain and group files,
+       with 14,449 flops and 9 lockup latches checked after the load. It failed on a netlist with two scan inputs
+       swapped and on a chain file with two flops swapped
    * - 7
      - Falling shift-clock edges collide across groups. With 50% duty, group g falls at 2.5 g + 5 ns, at the moment
        group g + 2 rises, so two clock networks switch in every slot.
@@ -84,8 +85,8 @@ that part of it has not run or has failed.
        later group to an earlier one.
      - Shift-mode timing of the generated clocks in sign-off. The shift IR script counts the edges in each slot
      - passes: shift slack in signoff-4 and in sign-off's slack check of final-5 (``--only slack,electrical``), and
-       ``make ir-loads`` solves each group's slot on final-5 in checks-6 (worst 1.01% at 1.25 times). On final-6
-       the whole sign-off has no result yet, and the project checks have not run
+       ``make ir-loads`` solves each group's slot on final-6 in checks-7 (worst 1.01% at 1.25 times). On final-6
+       the whole sign-off has no result yet
    * - 8
      - Asynchronous reset assertion into synchronously reset registers. ``rst_n`` falls 20 ps before an edge, a
        combinational tready path switches inside the 400 ps budget, the host counts a transfer that ingress drops, and
@@ -110,9 +111,8 @@ that part of it has not run or has failed.
      - The bump offset puts both rails near the macro rows. The M8 and M9 straps are sized by a written estimate for
        2.4% at 1.0 times. Register and SRAM clocks are gated.
      - Sign-off IR check on ``+test=write_workload``. The project's shift IR script at 1.25 times
-     - passes: sign-off's IR check in signoff-4 (final-4), and ``make ir-loads`` on final-5 in checks-6 (worst 2.52% on
-       VSS at SS and 1.25 times). On final-6 the whole sign-off has no result yet, and the project checks have
-       not run
+     - passes: sign-off's IR check in signoff-4 (final-4), and ``make ir-loads`` on final-6 in checks-7 (worst 2.51% on
+       VSS at SS and 1.25 times). On final-6 the whole sign-off has no result yet
    * - 11
      - The first scan group assignment cannot be balanced. Group 0 held about 29% of the flops, a group whose flops
        can leave it in only one direction cannot give the excess away, and group 3 sat on the east edge alone.
@@ -120,8 +120,8 @@ that part of it has not run or has failed.
      - The assignment is set from the first synthesis' flop counts under the crossing rule, and each group spreads
        over more than one region.
      - Chain balance and group spread figures from the project's scan report
-     - passes: scan report on final-5 in checks-6, 903 and 904 flops a chain. The chain file of final-6 has the same
-       lengths, and its scan report has not run yet
+     - passes: scan report on final-6 in checks-7, 903 and 904 flops a chain and each group in two to four of the four
+       quadrants. It failed on a layout with two chains crossed
    * - 12
      - The macro rows did not fit their coordinates, and lane 1's node-group SRAM pinched the keep-out. The row needed
        x = 30 to 87 um rather than 30 to 60, and lane 1's 42 um tall SRAM left a 6 um slot above the keep-out halo.
@@ -129,7 +129,8 @@ that part of it has not run or has failed.
      - Explicit positions with channels of at least 5 um. The node-group SRAMs stand at x = 64 um, east of the
        keep-out.
      - Floorplan script and the floorplan check of macro positions, channels and keep-out
-     - passes: ``make floorplan-check`` on the placed design of final-5 in checks-6. Not run on final-6 yet
+     - passes: ``make floorplan-check`` on the placed design of final-6 in checks-7 (0 faults). It failed with 5 faults
+       on the broken floorplan
    * - 13
      - Per-stream arbitration could leave the replicas of one page with different data. Writes W0 (lane 0) and W1
        (lane 1) to one page are arbitrated per stream, and a busy stream lets W1 reach replica A first while W0
