@@ -377,8 +377,8 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - still running when the session ended at about 5 h 15 min (drc on its window 23 of 71); passed by then: lock,
        rebuilt (9), size, structure, design, lvs, equiv, placement, grid, rtl (7, after the packed arrays), crossings,
        power (45.00 mW on the triple-write workload), macros, electrical (19), parasitics, slack (54), corners (14),
-       ir, routing, exceptions, clocks (42), constrained (26), sdc (30); not reached: drc, gatesim, bench, coverage,
-       mutants, goals, record; no verdict line, and ``runs/signoff.csv`` was not written. The machine's used memory
+       ir, routing, exceptions, clocks (42), constrained (26), sdc (30), bench (16), coverage; not reached or not
+       finished: drc, gatesim, mutants, goals, record; no verdict line, and ``runs/signoff.csv`` was not written. The machine's used memory
        peaked at 18.6 GB in its samples
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,

@@ -8,7 +8,7 @@ about 102,000 cells, with scan in 16 chains on four staggered shift clocks.
 
 <img src="doc/images/fmr_layout.png" width="420" alt="placed cells of fmr by unit">
 
-The placed cells of run final-5 by unit, without wires (`make run-pictures LAYOUT_RUN=final-5`): lane 0's tracker in
+The placed cells of run final-6 by unit, without wires (`make run-pictures LAYOUT_RUN=final-6`): lane 0's tracker in
 the south band along its macro row, lane 1's in the north band along its own, the crossbar at the east edge between
 them and replica steering west of it, with the monitor keep-out at 40% of the width and 60% of the height. The routed
 layout and the global-route congestion of the same run are in `runs/images/`.
@@ -16,10 +16,13 @@ layout and the global-route congestion of the same run are in `runs/images/`.
 **Status: release 1.0 is commit 4000a85, signed off; release 1.1 is in progress and not signed off.** Run release-1
 cloned 4000a85 into an empty build folder and ran the whole flow and sign-off, which printed
 `SIGNOFF PASS fmr: 30 passed; not applicable: frozen, antenna, levels, faults`; `doc/release.rst` is its release
-note. Release 1.1 gates the register clocks to cut power. Its RTL, floorplan and views are committed, and its first
-layout final-5 (built at ddf2129, rebuilt identically at caf0533) has passed sign-off's slack, electrical and power checks run alone and the CI checks, with the power of
-the triple-write workload down 24.8% to 45.02 mW. The whole sign-off with `--record` and the release run from a
-clean checkout have not run on it yet. No run is going on at this commit.
+note. Release 1.1 gates the register clocks to cut power. Its current layout is final-6 (RTL at 4e5e64b, views at
+1ef1b0e): the gated banks became packed arrays there, because sign-off's RTL reader could not map them as unpacked
+arrays with one write clock per element (`runs/final-6.rst`). The whole sign-off with `--record` on final-6 (run
+signoff-6, one tool at a time) passed every check that it reached, power at 45.00 mW (24.9% below 1.0) among them,
+but was still in DRC, gate-level simulation and mutants when the session ended, so it has no verdict and
+`runs/signoff.csv` still holds release 1.0's record. The release run from a clean checkout has not run. No run is
+going on at this commit.
 
 Closed in release 1.0: the 16-entry RTL and its re-freeze, the outline goals, timing in every mode and corner, clocks
 at the port registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the
@@ -30,7 +33,8 @@ run model-1 at 22af78f).
 
 Release 1.1 changes the frozen RTL for power, with the reason in the plan's section on register clock gating: 379
 clock gates on the register banks that hold their value in most cycles, with no change at the ports. Synthesis gives
-103,052 cells (14,455 registers) and 15,294.5 um2 (synthesis of final-5 at ddf2129), against 101,845 cells and 15,071.7 um2 in release 1.0.
+101,690 cells (14,455 registers) and 15,184.9 um2 (synthesis of final-6 at 4e5e64b; final-5 gave 103,052 and 15,294.5),
+against 101,845 cells and 15,071.7 um2 in release 1.0.
 The gates and their enables add cells, and the banks that now load on a gated clock lose their hold multiplexers.
 The outline follows the netlist: 150.768 x 210.600 um (31,751.7 um2, ratio 1.397), within the locked goals.
 
@@ -48,31 +52,30 @@ review finding or a failing test.
 ## Targets and results
 
 Each figure names its run (see `runs/runs.rst`). release-1 is the release run of 1.0 at 4000a85 from a clean checkout,
-with the whole sign-off and the project checks. The release 1.1 column comes from the layout final-5 of the gated RTL
-(built at ddf2129 and rebuilt byte for byte at caf0533 after the style merge), from sign-off checks run alone
-on it (`--only slack,electrical` and `--only power`, runs final-5 and power-2), from the CI checks on a clean clone
-(ci-4) and from `make project-checks` (checks-5). A blank means that the check has not run on final-5 yet.
+with the whole sign-off and the project checks. The release 1.1 column gives the layout final-6 where the unfinished
+sign-off signoff-6 (at 1ef1b0e) or the project checks checks-7 reached the check, and otherwise the first gated layout
+final-5 with its run named. No figure of release 1.1 is signed off.
 
-| target | specification | release 1.0 (release-1) | release 1.1 work (final-5) |
+| target | specification | release 1.0 (release-1) | release 1.1 work (final-6 unless named) |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture | met everywhere: worst +20.2 ps (func, SS) | met everywhere: worst +10.2 ps (func, SS, a scan input to an SI pin); slack 54 of 54 |
-| Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +13.5 ps at FF | worst +13.5 ps at FF (func), +14.0 ps (shift) |
-| Power, triple-write workload, func, TT | release 1.1 aim: at most 47.9 mW, 20% below 1.0 | 59.88 mW (power-1) | 45.02 mW, 24.8% below (power-2) |
-| Power, light load (latency run) | given beside the aim | 30.32 mW (power-1) | 11.25 mW, 63% below (power-2) |
-| Port budgets, uncertainty, derates | as specified, every mode | sdc, constrained, exceptions pass | sdc 30, constrained 26, exceptions 3 pass on the placed layout (ci-4, early run) |
-| Clocks at the port registers | within 5% of the period of their mean | within 11.5 ps (limit 50) | |
-| Read throughput, write copies | 2.0 requests, 4.0 copies per cycle | 2.000, 4.000 | 2.000, 4.000 (bench on the RTL, ci-4) |
-| Latencies | at most 12 and 6 cycles | 10 and 6 | 10 and 6 (ci-4) |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 99.59%, 98.08%; 29 of 30 | pass (ci-4); the units' and tracker's own runs gave 26 and 27 of 30, control 17 of 20 |
-| Cells at synthesis | sign-off allows 1.5 times the locked 100,000 | 101,845, 15,071.7 um2 | 103,052, 15,294.5 um2 |
-| Outline | ratio 1.39 to 1.41, at most 31,961 um2 | 149.688 x 209.520 um (31,363 um2) | 150.768 x 210.600 um (31,752 um2, 1.397) |
-| Keep-out and monitor access | 25 um square, 2 um halo, no cells or M1 to M4 | M1 to M4 kept free; no way out above | also no M8, M9 over the square, a well free of M5 to M7 and a corridor on M7 to the north edge; `make floorplan-check` passes and fails on its broken case (checks-5) |
-| Pins and layers | as specified | pass | pass (`make floorplan-check`, checks-5) |
-| Scan | 16 chains within 5%, lockup latches | 903 and 904 flops, 9 latches | 16 chains, longest 904, 9 latches (checks-5) |
-| Hold-fix buffers | under 8% of cell area | 1.57% | 2.93% (7,355 buffers, checks-5) |
-| IR drop, both loads | 3% per rail at 1.25 times | 2.32% func, 0.81% shift | |
-| DRC, LVS, equivalence | as specified | pass | router: 0 violations; equivalence of the placed netlist passes (ci-4); DRC, LVS not run |
-| Hand-off views | built and read back | pass | built and committed; `make handoff-check` passes every corner and mode within 10 ps and fails on its broken views (checks-5) |
+| Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture | met everywhere: worst +20.2 ps (func, SS) | slack 54 of 54 pass (signoff-6); worst figures not yet read from its unfinished run; final-5: +10.2 ps |
+| Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +13.5 ps at FF | included in slack 54 of 54 (signoff-6); final-5: +13.5 ps func, +14.0 ps shift at FF |
+| Power, triple-write workload, func, TT | release 1.1 aim: at most 47.9 mW, 20% below 1.0 | 59.88 mW (power-1) | 45.00 mW, 24.9% below (signoff-6; final-5 45.02 mW, power-2) |
+| Power, light load (latency run) | given beside the aim | 30.32 mW (power-1) | 11.25 mW, 63% below (final-5, power-2); not measured on final-6 |
+| Port budgets, uncertainty, derates | as specified, every mode | sdc, constrained, exceptions pass | sdc 30, constrained 26, exceptions 3 pass (signoff-6) |
+| Clocks at the port registers | within 5% of the period of their mean | within 11.5 ps (limit 50) | clocks 42 of 42 pass (signoff-6) |
+| Read throughput, write copies | 2.0 requests, 4.0 copies per cycle | 2.000, 4.000 | 2.000, 4.000 (bench 16 of 16, signoff-6) |
+| Latencies | at most 12 and 6 cycles | 10 and 6 | 10 and 6 (bench, signoff-6) |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 99.59%, 98.08%; 29 of 30 | coverage passes (signoff-6); mutants not finished in signoff-6 (final-5's RTL: 26 and 27 of 30, control 17 of 20) |
+| Cells at synthesis | sign-off allows 1.5 times the locked 100,000 | 101,845, 15,071.7 um2 | 101,690, 15,184.9 um2 |
+| Outline | ratio 1.39 to 1.41, at most 31,961 um2 | 149.688 x 209.520 um (31,363 um2) | 150.336 x 210.600 um (31,661 um2, 1.401) |
+| Keep-out and monitor access | 25 um square, 2 um halo, no cells or M1 to M4 | M1 to M4 kept free; no way out above | also no M8, M9 over the square, a well free of M5 to M7 and a corridor on M7 to the north edge; `make floorplan-check` passes and fails on its broken case (checks-7) |
+| Pins and layers | as specified | pass | pass (`make floorplan-check`, checks-7) |
+| Scan | 16 chains within 5%, lockup latches | 903 and 904 flops, 9 latches | 16 chains of 903 and 904 flops, 9 latches (checks-7) |
+| Hold-fix buffers | under 8% of cell area | 1.57% | 2.66% (6,135 buffers, checks-7) |
+| IR drop, both loads | 3% per rail at 1.25 times | 2.32% func, 0.81% shift | 2.51% func, 1.01% shift (checks-7); sign-off's ir passes (signoff-6) |
+| DRC, LVS, equivalence | as specified | pass | router: 0 violations; lvs and equiv pass (signoff-6); DRC not finished |
+| Hand-off views | built and read back | pass | built and committed; `make handoff-check` passes every corner and mode within 10 ps and fails on its broken views (checks-7); rebuilt 9 of 9 (signoff-6) |
 
 ## Using it
 
@@ -84,7 +87,7 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 |---|---|
 | `.ci/run` (the test command; it runs `make ci`) | lock, design, bench, coverage and mutants beside the flow through placement; equivalence of the placed netlist with the RTL; floorplan and scan checks with their broken inputs; early sign-off on the placed DEF |
 | `make synth`, `make place`, `make final` | the flow stage by stage into `build/fmr/`; a stage is redone when its inputs' content changes |
-| `make signoff` | the flow to GDS, the bump feed points, the hand-off views, the whole sign-off (`SIGNOFF_JOBS=3` parallel tools; `SIGNOFF_ARGS=--release` for a release), and `make project-checks` |
+| `make signoff` | the flow to GDS, the bump feed points, the hand-off views, the whole sign-off (one tool at a time by default, `SIGNOFF_JOBS=1`, with the machine's peak memory printed; `SIGNOFF_ARGS=--release` for a release), and `make project-checks` |
 | `make project-checks` | the project's own checks, each also on its broken input: floorplan, hold-buffer share, scan chains and shift simulation from the chain and group files, four-state reset run on the RTL and the netlists, IR of both loads at 1.0 and 1.25 times, SLVT share, read-back of the hand-off views |
 | `make handoff` | the hand-off views of the routed block into `build/fmr/handoff/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain and group files); `make handoff-views` copies the text views into `views/` |
 | `make ir-loads` | the static drop of the functional peak and the shift load at TT and SS, with maps and the shift schedule |
@@ -110,34 +113,34 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 ## Open
 
-Release 1.1 is not signed off. What stands open, from the checks run on final-5:
+Release 1.1 is not signed off. What stands open on final-6:
 
-- The whole sign-off with `--record` and the release run from a clean checkout (`make signoff
-  SIGNOFF_ARGS=--release`, which now keeps to one parallel tool and prints the machine's peak memory) have not run
-  on the gated layout. Sign-off's slack, electrical and power checks passed there when run alone; the clocks, IR,
-  DRC, LVS, gate-level simulation, equivalence of the final netlist, structure, crossings and rebuilt checks have not.
-- `make project-checks` on final-5 (checks-5): floorplan, hold share, scan report, vt share, hand-off read-back and
-  their broken cases pass. Three fail and stay open:
-  - The scan shift simulation from the hand-off chain files reports 3,954 errors on the final netlist. The chains
-    now run through flops behind the new clock gates; the simulation has no cell delays, and we suspect that a shift
-    edge reaching a gated flop after its ungated neighbour has changed is read as an error. Not yet diagnosed.
-  - The four-state reset run (`make reset-x`) prints PASS for the control outputs but exits 1, because the gate
-    checks of the configuration unit and the crossbar compare unknown values after reset. The tracker's checks were
-    changed to case equality for this; the other two were not yet.
-  - `make ir-loads` stopped because the IR activity run hit the tracker's gate check on an unknown value. That check
-    is fixed at this commit, but the IR figures of both loads have not been taken again on final-5.
-- The flow's timer reads the scan input paths of gated chain heads against a clock reference 45.7 ps early in shift
-  at FF, so the flow pads them with hold cells (7,355 hold buffers, 2.93% of cell area, against 3,448 in release 1.0)
+- The whole sign-off with `--record` (signoff-6) did not finish: lock, rebuilt, size, structure, design, lvs, equiv,
+  placement, grid, rtl, crossings, power, macros, electrical, parasitics, slack (54), corners, ir, routing,
+  exceptions, clocks (42), constrained, sdc, bench and coverage passed; drc, gatesim, mutants, goals and record had
+  not ended after about 5 h 15 min at one tool at a time. Its peak of the machine's used memory was 18.6 GB in the
+  samples taken up to then. The release run (`make signoff SIGNOFF_ARGS=--release` from a clean checkout) needs the
+  record first, and each takes about five hours at `SIGNOFF_JOBS=1`.
+- `make project-checks` on final-6 (checks-7) passes every check and fails on every broken input: floorplan, hold
+  share 2.66%, scan report, scan shift (292 captured bits unknown, all from SRAM read data), reset-x on RTL and both
+  netlists, IR of both loads (worst 2.51% at 1.25 times), SLVT 0%, hand-off read-back. An earlier note that the scan
+  shift simulation failed on final-5 was wrong: its 3,954 errors were the broken case's.
+- The global route of final-6 runs over the reduced (25% held back) capacity in 2,845 GCell edges before repair and
+  3,683 after, all with free tracks, mostly over the descriptor SRAMs (418 in final-5, 1,015 in release 1.0).
+  Detailed routing ends with no violation. The strict form of the review's floorplan finding (no overflow against
+  the reduced capacity) is not met.
+- The flow's timer reads the scan input paths of gated chain heads against a clock reference that is early in shift
+  at FF, so the flow pads them with hold cells (6,135 hold buffers, 2.66% of cell area, against 3,448 in release 1.0)
   that sign-off does not need. `runs/final-5.rst` gives the paths.
-- The global route of final-5 runs over the reserved 25% of capacity in 418 GCell edges, all with free tracks, in the
-  trackers' bands (1,015 in release 1.0). Detailed routing ends with no violation.
-- Mutants: the runs on the gated RTL catch 26 or 27 of 30 (at least 26 needed) and 17 of 20 in control logic (at
-  least 14), against 29 of 30 in release 1.0. Survivors on the gated RTL: a crossbar queue gate's enable stuck at 1
-  and a tracker slot gate's scan input inverted (both only cost power), a write-pointer bit behind a closed queue
-  gate, three terms of the crossbar's copy selection, and mutants in the descriptor SRAM wrapper and the test clock
-  generator. The bench is locked, so their better tests wait for the next functional job.
-- The integration notes' pin and grid tables still come from final-4 and have not been regenerated for final-5.
+- The light-load power (11.25 mW, latency run) was measured on final-5 (power-2), not on final-6.
+- The release note has no 1.1 section yet; it follows the release run.
+- Mutants: the runs on the gated RTL of final-5 caught 26 or 27 of 30 (at least 26 needed) and 17 of 20 in control
+  logic (at least 14), against 29 of 30 in release 1.0; on final-6's RTL they have not ended. Survivors on the gated
+  RTL: a crossbar queue gate's enable stuck at 1 and a tracker slot gate's scan input inverted (both only cost
+  power), a write-pointer bit behind a closed queue gate, three terms of the crossbar's copy selection, and mutants
+  in the descriptor SRAM wrapper and the test clock generator. The bench is locked, so their better tests wait for
+  the next functional job.
 - From release 1.0 and still open: the cell count is about twice the planned 50,000 (sign-off's size check passes
   against the locked 100,000), and one context-regfile clock mutant cannot be caught at the ports.
-- CI (`.ci/run` with an empty HOME) passed on clean clones of bb05282 (ci-4, 13.9 minutes) and 2027065 (ci-5, about
-  17 minutes).
+- CI (`.ci/run` with an empty HOME) passed on clean clones of bb05282 (ci-4) and 2027065 (ci-5); it has not run on
+  a clean clone since the packed arrays.
