@@ -366,7 +366,7 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
        scan report, scan shift (292 captured bits unknown, all from SRAM read data), reset-x on RTL, synthesized and
        final netlist, IR of both loads (worst 2.51% on VSS, func at SS, 1.25 times; limit 3%), SLVT 0%, hand-off
        read-back
-   * - signoff-6 (not finished)
+   * - signoff-6 (unfinished)
      - 1ef1b0e, layout of final-6
      - ``make signoff SIGNOFF_ARGS=--record THREADS=8``, one tool at a time (``-j 1``), from 21:00
      - sign-off: slack 54 of 54 pass
@@ -374,11 +374,12 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - 
-     - still running when the session ended at about 5 h 15 min (drc on its window 23 of 71); passed by then: lock,
+     - still running at 02:46 (5 h 46 min) when the last commit of the session was made, and ended unfinished by the
+       session's stop; passed by then: lock,
        rebuilt (9), size, structure, design, lvs, equiv, placement, grid, rtl (7, after the packed arrays), crossings,
        power (45.00 mW on the triple-write workload), macros, electrical (19), parasitics, slack (54), corners (14),
-       ir, routing, exceptions, clocks (42), constrained (26), sdc (30), bench (16), coverage; not reached or not
-       finished: drc, gatesim, mutants, goals, record; no verdict line, and ``runs/signoff.csv`` was not written. The machine's used memory
+       ir, routing, exceptions, clocks (42), constrained (26), sdc (30), bench (16), coverage, gatesim (24); not
+       finished: drc, mutants, goals, record; no verdict line, and ``runs/signoff.csv`` was not written. The machine's used memory
        peaked at 18.6 GB in its samples
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,

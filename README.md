@@ -20,9 +20,9 @@ note. Release 1.1 gates the register clocks to cut power. Its current layout is 
 1ef1b0e): the gated banks became packed arrays there, because sign-off's RTL reader could not map them as unpacked
 arrays with one write clock per element (`runs/final-6.rst`). The whole sign-off with `--record` on final-6 (run
 signoff-6, one tool at a time) passed every check that it reached, power at 45.00 mW (24.9% below 1.0) among them,
-but was still in DRC, gate-level simulation and mutants when the session ended, so it has no verdict and
-`runs/signoff.csv` still holds release 1.0's record. The release run from a clean checkout has not run. No run is
-going on at this commit.
+but was still in DRC and mutants when the session ended, so it has no verdict and
+`runs/signoff.csv` still holds release 1.0's record. The release run from a clean checkout has not run. signoff-6
+was still running when this commit was made, and the session's stop ends it unfinished.
 
 Closed in release 1.0: the 16-entry RTL and its re-freeze, the outline goals, timing in every mode and corner, clocks
 at the port registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the
@@ -53,8 +53,9 @@ review finding or a failing test.
 
 Each figure names its run (see `runs/runs.rst`). release-1 is the release run of 1.0 at 4000a85 from a clean checkout,
 with the whole sign-off and the project checks. The release 1.1 column gives the layout final-6 where the unfinished
-sign-off signoff-6 (at 1ef1b0e) or the project checks checks-7 reached the check, and otherwise the first gated layout
-final-5 with its run named. No figure of release 1.1 is signed off.
+sign-off signoff-6 (at 1ef1b0e, layout of RTL 4e5e64b) or the project checks checks-7 (at df2408f, same layout)
+reached the check, and otherwise the first gated layout final-5 (ddf2129) with its run named: power-2 on final-5,
+power-1 on release 1.0 rebuilt at f180f1c. No figure of release 1.1 is signed off.
 
 | target | specification | release 1.0 (release-1) | release 1.1 work (final-6 unless named) |
 |---|---|---|---|
@@ -117,8 +118,8 @@ Release 1.1 is not signed off. What stands open on final-6:
 
 - The whole sign-off with `--record` (signoff-6) did not finish: lock, rebuilt, size, structure, design, lvs, equiv,
   placement, grid, rtl, crossings, power, macros, electrical, parasitics, slack (54), corners, ir, routing,
-  exceptions, clocks (42), constrained, sdc, bench and coverage passed; drc, gatesim, mutants, goals and record had
-  not ended after about 5 h 15 min at one tool at a time. Its peak of the machine's used memory was 18.6 GB in the
+  exceptions, clocks (42), constrained, sdc, bench, coverage and gatesim (24) passed; drc, mutants, goals and record
+  had not ended after about 5 h 45 min at one tool at a time. Its peak of the machine's used memory was 18.6 GB in the
   samples taken up to then. The release run (`make signoff SIGNOFF_ARGS=--release` from a clean checkout) needs the
   record first, and each takes about five hours at `SIGNOFF_JOBS=1`.
 - `make project-checks` on final-6 (checks-7) passes every check and fails on every broken input: floorplan, hold
