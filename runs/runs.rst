@@ -381,8 +381,17 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
        ir, routing, exceptions, clocks (42), constrained (26), sdc (30), bench (16), coverage, gatesim (24); not
        finished: drc, mutants, goals, record; no verdict line, and ``runs/signoff.csv`` was not written. The machine's used memory
        peaked at 18.6 GB in its samples
+   * - power-3
+     - 0224e12, layout of final-6 rebuilt into an empty build folder (DEF and netlist sums equal to final-6's)
+     - ``signoff run signoff/fmr.toml --only power -D workload=latency --out build/so-light -j 1``, beside signoff-7
+     - 
+     - 
+     - 
+     - 
+     - 
+     - light load (latency run) 11.155 mW, 63% below release 1.0's 30.32 mW; split by group in ``power-3.rst``
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
-``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``.
+``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``.
 The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
 final-6 (placement by unit, routed layout, global-route congestion) are in ``images/``, with final-5's congestion map.
