@@ -54,7 +54,7 @@ vt-share-broken:
 
 # RUN RECORD EXCERPTS
 # Worst paths and clock figures of a whole sign-off run, quoted from its reports for the run record. The broken case
-# holds a truncated setup report, so the excerpt must fail on it.
+# holds a truncated setup report and an end table with a slack that is not a number, so the excerpt must fail on both.
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 
 .PHONY: signoff-excerpt signoff-excerpt-broken
@@ -64,7 +64,8 @@ signoff-excerpt:
 
 signoff-excerpt-broken:
 	out=$$(python3 scripts/signoff_excerpt.py tests/cases/signoff_excerpt_broken 2>&1 >/dev/null); status=$$?; \
-	printf '%s\n' "$$out"; test $$status -eq 1 && printf '%s\n' "$$out" | grep -q 'no data required time'
+	printf '%s\n' "$$out"; test $$status -eq 1 && printf '%s\n' "$$out" | grep -q 'no data required time' && \
+	printf '%s\n' "$$out" | grep -q 'is not a number'
 
 # GDS COMPARISON
 # Two GDS files must agree record by record, dates of the library and its structures aside. The broken case moves one

@@ -151,19 +151,48 @@ class TimingPath:
         return [f"Startpoint: {self.start}", f"Endpoint: {self.end}", *lines, slack.rstrip()]
 
 
-# A path into a scan flop's SI pin or from a scan port is timed in func against clk but carries no function, so
-# the functional margin is quoted apart from the worst paths overall.
-def functional(path):
-    start = re.sub(r"\[\d+\]$", "", path.start.split(" (")[0])
-    end_pin = path.rows[-1].pin
-    return start not in SCAN_PORTS and end_pin.rsplit("/", 1)[-1] != SCAN_IN_PIN
+# FUNCTIONAL ENDS
+# The report holds the few worst paths of each group, and in func those are scan inputs into SI pins, timed against
+# clk but carrying no function. The functional margin is read from the check's table of every end instead.
+ENDS_SHOWN = 5
+SETUP_CHECKS = ("setup", "output setup")
 
 
-def functional_paths(paths):
-    found = [path for path in paths if functional(path)][:PATHS_SHOWN]
-    if not found:
-        raise Unreadable(f"{paths[0].source.rsplit(',', 1)[0]}: no path outside the scan ports and SI pins")
-    return found
+def scan_end(end, start):
+    start_port = re.sub(r"\[\d+\]$", "", start)
+    return start_port in SCAN_PORTS or end.rsplit("/", 1)[-1] == SCAN_IN_PIN
+
+
+def functional_ends(path):
+    if not path.is_file():
+        raise Unreadable(f"{path}: missing")
+    ends = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] != "slack":
+            continue
+        if len(fields) != 7:
+            raise Unreadable(f"{path}, line {number}: a slack row of {len(fields)} fields, not 7")
+        kind, check, slack, end, start = fields[1], fields[2], fields[4], fields[5], fields[6]
+        try:
+            slack = float(slack)
+        except ValueError:
+            raise Unreadable(f"{path}, line {number}: slack '{slack}' is not a number")
+        if kind == "max" and check in SETUP_CHECKS and not scan_end(end, start):
+            ends.append((slack, end, start, check))
+    if not ends:
+        raise Unreadable(f"{path}: no setup end outside the scan ports and SI pins")
+    return sorted(ends)[:ENDS_SHOWN]
+
+
+def ends_section(title, ends):
+    out = [title, "-" * len(title), "",
+           "From the check's table of every end (``sta.tsv``), leaving out ends at SI pins and paths from scan ports.", "",
+           ".. list-table::", "   :header-rows: 1", "",
+           "   * - End", "     - Start", "     - Check", "     - Setup slack (ns)"]
+    for slack, end, start, check in ends:
+        out += [cell(f"``{end}``", True), cell(f"``{start}``"), cell(check), cell(number(slack))]
+    return out
 
 
 def read_paths(path):
@@ -289,9 +318,8 @@ def main():
     parts, failures = [], []
     sections = [(lambda: path_section(f"Worst setup paths, {SETUP_MODE} at {SETUP_CORNER}",
                                       read_paths(folder / "timing" / SETUP_MODE / SETUP_CORNER / "setup.rpt")[:PATHS_SHOWN], "Setup"))]
-    sections.append(lambda: path_section(f"Worst functional setup paths, {SETUP_MODE} at {SETUP_CORNER}",
-                                         functional_paths(read_paths(folder / "timing" / SETUP_MODE / SETUP_CORNER
-                                                                     / "setup.rpt")), "Setup"))
+    sections.append(lambda: ends_section(f"Worst functional setup ends, {SETUP_MODE} at {SETUP_CORNER}",
+                                         functional_ends(folder / "timing" / SETUP_MODE / SETUP_CORNER / "sta.tsv")))
     sections += [(lambda mode=mode: path_section(f"Worst hold paths, {mode} at {HOLD_CORNER}",
                                                  read_paths(folder / "timing" / mode / HOLD_CORNER / "hold.rpt")[:PATHS_SHOWN], "Hold"))
                  for mode in HOLD_MODES]
