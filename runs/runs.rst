@@ -390,8 +390,21 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - light load (latency run) 11.155 mW, 63% below release 1.0's 30.32 mW; split by group in ``power-3.rst``
+   * - signoff-7
+     - 0224e12, layout of final-6 rebuilt into an empty build folder on a new machine (DEF and netlist sums equal to
+       final-6's)
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=2``, from 03:22
+     - sign-off: +5.4 func SS (scan input); functional +22.0
+     - 
+     - sign-off: +9.6 at FF
+     - 
+     - 0 (sign-off routing and drc)
+     - ``SIGNOFF PASS fmr: 29 passed; not applicable: frozen, antenna, levels, faults, record`` after 4 h 18 min;
+       21 figures written to ``signoff.csv``: 45.00 mW, 101,680 cells, die 31,660.8 um2, wire 1,212,394 um;
+       mutants 30 of 30, control 16 of 20; coverage 99.81% lines, 98.48% branches; the project checks passed and
+       failed on each broken input; the machine's used memory peaked at 18.2 GB
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
-``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``.
+``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``.
 The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
 final-6 (placement by unit, routed layout, global-route congestion) are in ``images/``, with final-5's congestion map.
