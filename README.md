@@ -13,16 +13,16 @@ the south band along its macro row, lane 1's in the north band along its own, th
 them and replica steering west of it, with the monitor keep-out at 40% of the width and 60% of the height. The routed
 layout and the global-route congestion of the same run are in `runs/images/`.
 
-**Status: release 1.0 is commit 4000a85, signed off; release 1.1 is in progress and not signed off.** Run release-1
-cloned 4000a85 into an empty build folder and ran the whole flow and sign-off, which printed
+**Status: release 1.0 is commit 4000a85, signed off. Release 1.1 has a signed-off layout but no release run yet.**
+Run release-1 cloned 4000a85 into an empty build folder and ran the whole flow and sign-off, which printed
 `SIGNOFF PASS fmr: 30 passed; not applicable: frozen, antenna, levels, faults`; `doc/release.rst` is its release
-note. Release 1.1 gates the register clocks to cut power. Its current layout is final-6 (RTL at 4e5e64b, views at
-1ef1b0e): the gated banks became packed arrays there, because sign-off's RTL reader could not map them as unpacked
-arrays with one write clock per element (`runs/final-6.rst`). The whole sign-off with `--record` on final-6 (run
-signoff-6, one tool at a time) passed every check that it reached, power at 45.00 mW (24.9% below 1.0) among them,
-but was still in DRC and mutants when the session ended, so it has no verdict and
-`runs/signoff.csv` still holds release 1.0's record. The release run from a clean checkout has not run. signoff-6
-was still running when this commit was made, and the session's stop ends it unfinished.
+note. Release 1.1 gates the register clocks to cut power. Its layout is final-6 (RTL at 4e5e64b, where the gated
+banks became packed arrays because sign-off's RTL reader could not map them as unpacked arrays with one write clock
+per element; `runs/final-6.rst`). Run signoff-7 rebuilt final-6 at 0224e12 into an empty build folder, with the same
+DEF and netlist sums, and its whole sign-off with `--record` printed
+`SIGNOFF PASS fmr: 29 passed; not applicable: frozen, antenna, levels, faults, record`, at 45.00 mW (24.9% below
+release 1.0); the project checks that followed passed (`runs/signoff-7.rst`). Its figures are in
+`runs/signoff.csv`. The release run of 1.1 from a clean checkout has not run yet.
 
 Closed in release 1.0: the 16-entry RTL and its re-freeze, the outline goals, timing in every mode and corner, clocks
 at the port registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the
@@ -36,7 +36,8 @@ clock gates on the register banks that hold their value in most cycles, with no 
 101,690 cells (14,455 registers) and 15,184.9 um2 (synthesis of final-6 at 4e5e64b; final-5 gave 103,052 and 15,294.5),
 against 101,845 cells and 15,071.7 um2 in release 1.0.
 The gates and their enables add cells, and the banks that now load on a gated clock lose their hold multiplexers.
-The outline follows the netlist: 150.768 x 210.600 um (31,751.7 um2, ratio 1.397), within the locked goals.
+The outline follows the netlist: 150.336 x 210.600 um (31,660.8 um2, ratio 1.4009; final-6), within the locked
+goals.
 
 The text below on the freeze is that of release 1.0.
 
@@ -52,31 +53,30 @@ review finding or a failing test.
 ## Targets and results
 
 Each figure names its run (see `runs/runs.rst`). release-1 is the release run of 1.0 at 4000a85 from a clean checkout,
-with the whole sign-off and the project checks. The release 1.1 column gives the layout final-6 where the unfinished
-sign-off signoff-6 (at 1ef1b0e, layout of RTL 4e5e64b) or the project checks checks-7 (at df2408f, same layout)
-reached the check, and otherwise the first gated layout final-5 (ddf2129) with its run named: power-2 on final-5,
-power-1 on release 1.0 rebuilt at f180f1c. No figure of release 1.1 is signed off.
+with the whole sign-off and the project checks. The release 1.1 column gives signoff-7, the whole recorded sign-off
+of final-6 at 0224e12 with the project checks after it, unless a row names another run: power-3 is the light-load
+power check on the same layout, power-1 the power of release 1.0 rebuilt at f180f1c.
 
-| target | specification | release 1.0 (release-1) | release 1.1 work (final-6 unless named) |
+| target | specification | release 1.0 (release-1) | release 1.1 (signoff-7 on final-6) |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture | met everywhere: worst +20.2 ps (func, SS) | slack 54 of 54 pass (signoff-6); worst figures not yet read from its unfinished run; final-5: +10.2 ps |
-| Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +13.5 ps at FF | included in slack 54 of 54 (signoff-6); final-5: +13.5 ps func, +14.0 ps shift at FF |
-| Power, triple-write workload, func, TT | release 1.1 aim: at most 47.9 mW, 20% below 1.0 | 59.88 mW (power-1) | 45.00 mW, 24.9% below (signoff-6; final-5 45.02 mW, power-2) |
-| Power, light load (latency run) | given beside the aim | 30.32 mW (power-1) | 11.25 mW, 63% below (final-5, power-2); not measured on final-6 |
-| Port budgets, uncertainty, derates | as specified, every mode | sdc, constrained, exceptions pass | sdc 30, constrained 26, exceptions 3 pass (signoff-6) |
-| Clocks at the port registers | within 5% of the period of their mean | within 11.5 ps (limit 50) | clocks 42 of 42 pass (signoff-6) |
-| Read throughput, write copies | 2.0 requests, 4.0 copies per cycle | 2.000, 4.000 | 2.000, 4.000 (bench 16 of 16, signoff-6) |
-| Latencies | at most 12 and 6 cycles | 10 and 6 | 10 and 6 (bench, signoff-6) |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 99.59%, 98.08%; 29 of 30 | coverage passes (signoff-6); mutants not finished in signoff-6 (final-5's RTL: 26 and 27 of 30, control 17 of 20) |
-| Cells at synthesis | sign-off allows 1.5 times the locked 100,000 | 101,845, 15,071.7 um2 | 101,690, 15,184.9 um2 |
-| Outline | ratio 1.39 to 1.41, at most 31,961 um2 | 149.688 x 209.520 um (31,363 um2) | 150.336 x 210.600 um (31,661 um2, 1.401) |
-| Keep-out and monitor access | 25 um square, 2 um halo, no cells or M1 to M4 | M1 to M4 kept free; no way out above | also no M8, M9 over the square, a well free of M5 to M7 and a corridor on M7 to the north edge; `make floorplan-check` passes and fails on its broken case (checks-7) |
-| Pins and layers | as specified | pass | pass (`make floorplan-check`, checks-7) |
-| Scan | 16 chains within 5%, lockup latches | 903 and 904 flops, 9 latches | 16 chains of 903 and 904 flops, 9 latches (checks-7) |
-| Hold-fix buffers | under 8% of cell area | 1.57% | 2.66% (6,135 buffers, checks-7) |
-| IR drop, both loads | 3% per rail at 1.25 times | 2.32% func, 0.81% shift | 2.51% func, 1.01% shift (checks-7); sign-off's ir passes (signoff-6) |
-| DRC, LVS, equivalence | as specified | pass | router: 0 violations; lvs and equiv pass (signoff-6); DRC not finished |
-| Hand-off views | built and read back | pass | built and committed; `make handoff-check` passes every corner and mode within 10 ps and fails on its broken views (checks-7); rebuilt 9 of 9 (signoff-6) |
+| Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture | met everywhere: worst +20.2 ps (func, SS) | met everywhere: worst +5.4 ps (func, SS, a scan input); worst functional end +22.0 ps; shift +838 ps, capture +783 ps |
+| Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +13.5 ps at FF | worst +9.6 ps at FF |
+| Power, triple-write workload, func, TT | release 1.1 aim: at most 47.9 mW, 20% below 1.0 | 59.88 mW (power-1) | 45.00 mW, 24.9% below |
+| Power, light load (latency run) | given beside the aim | 30.32 mW (power-1) | 11.155 mW, 63% below (power-3) |
+| Port budgets, uncertainty, derates | as specified, every mode | sdc, constrained, exceptions pass | sdc 30, constrained 26, exceptions pass |
+| Clocks at the port registers | within 5% of the period of their mean | within 11.5 ps (limit 50) | within 24.9 ps (limit 50); clock slew at most 26.2 ps |
+| Read throughput, write copies | 2.0 requests, 4.0 copies per cycle | 2.000, 4.000 | 2.000, 4.000 (bench 16 of 16) |
+| Latencies | at most 12 and 6 cycles | 10 and 6 | 10 and 6 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 99.59%, 98.08%; 29 of 30 | 99.81%, 98.48%; 30 of 30, control 16 of 20 |
+| Cells at synthesis | sign-off allows 1.5 times the locked 100,000 | 101,845, 15,071.7 um2 | 101,690, 15,184.9 um2 (sign-off counts 101,680) |
+| Outline | ratio 1.39 to 1.41, at most 31,961 um2 | 149.688 x 209.520 um (31,363 um2) | 150.336 x 210.600 um (31,661 um2, 1.4009) |
+| Keep-out and monitor access | 25 um square, 2 um halo, no cells or M1 to M4 | M1 to M4 kept free; no way out above | also no M8, M9 over the square, a well free of M5 to M7 and a corridor on M7 to the north edge; `make floorplan-check` passes and fails on its broken case |
+| Pins and layers | as specified | pass | pass (`make floorplan-check`) |
+| Scan | 16 chains within 5%, lockup latches | 903 and 904 flops, 9 latches | 16 chains of 903 and 904 flops, 9 latches |
+| Hold-fix buffers | under 8% of cell area | 1.57% | 2.66% (6,135 buffers) |
+| IR drop, both loads | 3% per rail at 1.25 times | 2.32% func, 0.81% shift | 2.51% func, 1.01% shift; sign-off's ir 1.12% at 1.0 times |
+| DRC, LVS, equivalence | as specified | pass | pass; routing 0 opens, 0 shorts, 0 violations |
+| Hand-off views | built and read back | pass | rebuilt 9 of 9; `make handoff-check` passes every corner and mode, worst 2.65 ps apart (limit 10), and fails on its broken views |
 
 ## Using it
 
@@ -88,7 +88,7 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 |---|---|
 | `.ci/run` (the test command; it runs `make ci`) | lock, design, bench, coverage and mutants beside the flow through placement; equivalence of the placed netlist with the RTL; floorplan and scan checks with their broken inputs; early sign-off on the placed DEF |
 | `make synth`, `make place`, `make final` | the flow stage by stage into `build/fmr/`; a stage is redone when its inputs' content changes |
-| `make signoff` | the flow to GDS, the bump feed points, the hand-off views, the whole sign-off (one tool at a time by default, `SIGNOFF_JOBS=1`, with the machine's peak memory printed; `SIGNOFF_ARGS=--release` for a release), and `make project-checks` |
+| `make signoff` | the flow to GDS, the bump feed points, the hand-off views, the whole sign-off (two tools at a time by default, `SIGNOFF_JOBS=2`, with the machine's peak memory printed; `SIGNOFF_ARGS=--release` for a release), and `make project-checks` |
 | `make project-checks` | the project's own checks, each also on its broken input: floorplan, hold-buffer share, scan chains and shift simulation from the chain and group files, four-state reset run on the RTL and the netlists, IR of both loads at 1.0 and 1.25 times, SLVT share, read-back of the hand-off views |
 | `make handoff` | the hand-off views of the routed block into `build/fmr/handoff/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain and group files); `make handoff-views` copies the text views into `views/` |
 | `make ir-loads` | the static drop of the functional peak and the shift load at TT and SS, with maps and the shift schedule |
@@ -114,34 +114,30 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 ## Open
 
-Release 1.1 is not signed off. What stands open on final-6:
+Release 1.1 has a signed-off layout (signoff-7) but is not released. What stands open:
 
-- The whole sign-off with `--record` (signoff-6) did not finish: lock, rebuilt, size, structure, design, lvs, equiv,
-  placement, grid, rtl, crossings, power, macros, electrical, parasitics, slack (54), corners, ir, routing,
-  exceptions, clocks (42), constrained, sdc, bench, coverage and gatesim (24) passed; drc, mutants, goals and record
-  had not ended after about 5 h 45 min at one tool at a time. Its peak of the machine's used memory was 18.6 GB in the
-  samples taken up to then. The release run (`make signoff SIGNOFF_ARGS=--release` from a clean checkout) needs the
-  record first, and each takes about five hours at `SIGNOFF_JOBS=1`.
-- `make project-checks` on final-6 (checks-7) passes every check and fails on every broken input: floorplan, hold
-  share 2.66%, scan report, scan shift (292 captured bits unknown, all from SRAM read data), reset-x on RTL and both
-  netlists, IR of both loads (worst 2.51% at 1.25 times), SLVT 0%, hand-off read-back. An earlier note that the scan
-  shift simulation failed on final-5 was wrong: its 3,954 errors were the broken case's.
+- The release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder,
+  has not run. At the default of two tools at a time it should take about 4.5 hours with the flow (12 minutes of flow
+  from an empty folder, then in signoff-7 4 h 18 min from the hand-off views to the verdict and about 10 minutes of
+  project checks), and its peak memory is
+  to be recorded; signoff-7 peaked at 18.2 GB. The release note's 1.1 section follows that run.
 - The global route of final-6 runs over the reduced (25% held back) capacity in 2,845 GCell edges before repair and
-  3,683 after, all with free tracks, mostly over the descriptor SRAMs (418 in final-5, 1,015 in release 1.0).
-  Detailed routing ends with no violation. The strict form of the review's floorplan finding (no overflow against
-  the reduced capacity) is not met.
+  3,683 after, all with free tracks, mostly over the descriptor SRAM columns next to the trackers (418 in final-5,
+  1,015 in release 1.0). Detailed routing ends with no violation, and sign-off's routing check passes. The strict
+  form of the review's floorplan finding (no overflow against the reduced capacity) is not met, and the pending list
+  has it (`gr-reduced`). final-6 also has 22.6% more wire than release 1.0 (1,212,394 um against 989,017 in
+  signoff-4); the cause has not been traced.
 - The flow's timer reads the scan input paths of gated chain heads against a clock reference that is early in shift
   at FF, so the flow pads them with hold cells (6,135 hold buffers, 2.66% of cell area, against 3,448 in release 1.0)
-  that sign-off does not need. `runs/final-5.rst` gives the paths.
-- The light-load power (11.25 mW, latency run) was measured on final-5 (power-2), not on final-6.
-- The release note has no 1.1 section yet; it follows the release run.
-- Mutants: the runs on the gated RTL of final-5 caught 26 or 27 of 30 (at least 26 needed) and 17 of 20 in control
-  logic (at least 14), against 29 of 30 in release 1.0; on final-6's RTL they have not ended. Survivors on the gated
-  RTL: a crossbar queue gate's enable stuck at 1 and a tracker slot gate's scan input inverted (both only cost
-  power), a write-pointer bit behind a closed queue gate, three terms of the crossbar's copy selection, and mutants
-  in the descriptor SRAM wrapper and the test clock generator. The bench is locked, so their better tests wait for
-  the next functional job.
+  that sign-off does not need. `runs/final-5.rst` gives the paths. The same buffers set the worst func setup end at
+  SS (+5.4 ps, a scan input timed against `clk`).
+- Mutants on final-6's RTL: 30 of 30 caught and 16 of 20 in control logic (signoff-7). The control survivors are three
+  terms of the crossbar's copy selection (`rtl/fmr_egress_xbar.sv`, lines 328 and 338) and a tracker write-select bit
+  held at 1 (`rtl/fmr_tracker.sv`, line 382). The bench is locked, so their better tests wait for the next functional
+  job. The runs on final-5's RTL caught 26 or 27 of 30, with these survivors: a crossbar queue gate's
+  enable stuck at 1 and a tracker slot gate's scan input inverted (both only cost power), a write-pointer bit behind a
+  closed queue gate, three terms of the crossbar's copy selection, and mutants in the descriptor SRAM wrapper and the
+  test clock generator.
 - From release 1.0 and still open: the cell count is about twice the planned 50,000 (sign-off's size check passes
   against the locked 100,000), and one context-regfile clock mutant cannot be caught at the ports.
-- CI (`.ci/run` with an empty HOME) passed on clean clones of bb05282 (ci-4) and 2027065 (ci-5); it has not run on
-  a clean clone since the packed arrays.
+- CI (`.ci/run` with an empty HOME) passed on the landing of 0224e12 (859 s), after the packed arrays.
