@@ -84,9 +84,9 @@ that part of it has not run or has failed.
      - Pulses of 1.25 ns put the eight edges of the four groups at eight distinct times. Crossings go only from a
        later group to an earlier one.
      - Shift-mode timing of the generated clocks in sign-off. The shift IR script counts the edges in each slot
-     - passes: shift slack in signoff-4 and in sign-off's slack check of final-5 (``--only slack,electrical``), and
-       ``make ir-loads`` solves each group's slot on final-6 in checks-7 (worst 1.01% at 1.25 times). On final-6
-       the whole sign-off has no result yet
+     - passes: shift slack in signoff-4 and, on final-6, in the whole sign-off signoff-7 (shift setup +838 ps at SS,
+       hold +9.6 ps at FF). ``make ir-loads`` solves each group's slot on final-6 in checks-7 and signoff-7 (worst
+       1.01% at 1.25 times)
    * - 8
      - Asynchronous reset assertion into synchronously reset registers. ``rst_n`` falls 20 ps before an edge, a
        combinational tready path switches inside the 400 ps budget, the host counts a transfer that ingress drops, and
@@ -96,7 +96,7 @@ that part of it has not run or has failed.
        resets the logic behind them. Minimum width and last accepting edge are specified.
      - ``+test=reset`` (``rst_n`` alone in mid-traffic, a transfer in the first cycle after it). Sign-off crossings
        check of the reset
-     - passes: the reset runs of the bench and sign-off's crossings check in signoff-4
+     - passes: the reset runs of the bench and sign-off's crossings check in signoff-4 and signoff-7
    * - 9
      - ``test_phase`` cannot meet a shift-clock budget. It changes every 2.5 ns, and launched at 7.5 ns and held to
        40% of 10 ns against ``shift_clk_0`` it has -1.5 ns of slack.
@@ -111,8 +111,8 @@ that part of it has not run or has failed.
      - The bump offset puts both rails near the macro rows. The M8 and M9 straps are sized by a written estimate for
        2.4% at 1.0 times. Register and SRAM clocks are gated.
      - Sign-off IR check on ``+test=write_workload``. The project's shift IR script at 1.25 times
-     - passes: sign-off's IR check in signoff-4 (final-4), and ``make ir-loads`` on final-6 in checks-7 (worst 2.51% on
-       VSS at SS and 1.25 times). On final-6 the whole sign-off has no result yet
+     - passes: sign-off's IR check in signoff-4 (final-4) and in signoff-7 (final-6, VSS 1.12% at 1.0 times), and
+       ``make ir-loads`` on final-6 in checks-7 and signoff-7 (worst 2.51% on VSS at SS and 1.25 times)
    * - 11
      - The first scan group assignment cannot be balanced. Group 0 held about 29% of the flops, a group whose flops
        can leave it in only one direction cannot give the excess away, and group 3 sat on the east edge alone.
