@@ -16,9 +16,10 @@ SDC_SHARED := constraints/$(DESIGN)_common.sdc
 # STAGE STAMPS
 # A stamp holds the hashes of a stage's inputs and its settings, and is rewritten only when they
 # change, so a stage is redone after a change of content and not after a mere touch of a file.
-# $(call stamp,FILES,SETTINGS) in the recipe of a stamp target that depends on FORCE.
-stamp = mkdir -p $(@D) && { sha256sum $(1) && printf '%s\n' $(2); } > $@.new && \
-	if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+# $(call stamp,FILES,SETTINGS) in the recipe of a stamp target that depends on FORCE. The new hashes go to a file
+# named by the shell's process number, because parallel sub-makes (CI's layout targets) check the same stamp at once.
+stamp = mkdir -p $(@D) && new=$@.new.$$$$ && { sha256sum $(1) && printf '%s\n' $(2); } > $$new && \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 
 .PHONY: project-checks ci-function ci-layout ci-targets ci-early all synth equiv equiv-place equiv-broken early signoff model ci clean FORCE
 all: synth
