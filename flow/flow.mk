@@ -22,7 +22,7 @@ layout_stage = mkdir -p $(BUILD)/$(1) && \
 	{ grep -E 'ERROR|Error' $(BUILD)/$(1)/$(1).log | tail -20; exit 1; }; \
 	cat $(BUILD)/$(1)/time.txt
 
-.PHONY: power-sources floorplan place cts route eco final pictures gds run-pictures unit-sizes floorplan-table floorplan-check floorplan-check-broken hold-share hold-share-broken
+.PHONY: power-sources floorplan place cts route eco final pictures gds run-pictures unit-sizes floorplan-table floorplan-check floorplan-check-broken hold-share hold-share-broken wire-classes
 
 floorplan: $(BUILD)/floorplan/floorplan.odb
 place: $(BUILD)/place/place.odb $(BUILD)/pictures/place.png
@@ -194,3 +194,9 @@ hold-share: $(BUILD)/final/final.odb
 hold-share-broken: $(BUILD)/final/final.odb
 	! $(call hold_share,hold_share_broken,tests/cases/hold_share_broken.tcl)
 	grep '^hold share: FAIL' $(BUILD)/final/hold_share_broken.log
+
+# ROUTED WIRE BY NET CLASS
+# A report for the run records, not a check: routed length of clock, hold-buffer, register-output and logic nets.
+wire-classes: $(BUILD)/final/final.odb
+	WIRE_DB=$(BUILD)/final/final.odb $(call run_layout,scripts/wire_classes.tcl,$(BUILD)/final/wire_classes.log) > /dev/null
+	grep '^wire classes' $(BUILD)/final/wire_classes.log

@@ -403,6 +403,18 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
        21 figures written to ``signoff.csv``: 45.00 mW, 101,680 cells, die 31,660.8 um2, wire 1,212,394 um;
        mutants 30 of 30, control 16 of 20; coverage 99.81% lines, 98.48% branches; the project checks passed and
        failed on each broken input; the machine's used memory peaked at 18.2 GB
+   * - wire-1
+     - 96bcd25 for the script; layouts of release 1.0 (rebuilt at 4000a85, ``make final THREADS=4``), final-5
+       (rebuilt at ddf2129, DEF sum b9bcdd6e as in final-5) and final-6
+     - ``make wire-classes``: routed wire by the class of each net's driver
+     - 
+     - 
+     - 
+     - 
+     - 
+     - total 990,557, 1,221,157 and 1,214,079 um; logic nets 851,086, 1,048,844 and 1,028,390 um; clock nets 23,908,
+       63,536 and 67,732 um; hold-buffer nets 4,396, 7,968 and 5,820 um. The longer wire came with final-5 (gating
+       and lane guides), not with final-6's packed arrays, and is mostly in logic nets
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``.
