@@ -404,7 +404,7 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
        mutants 30 of 30, control 16 of 20; coverage 99.81% lines, 98.48% branches; the project checks passed and
        failed on each broken input; the machine's used memory peaked at 18.2 GB
    * - wire-1
-     - 96bcd25 for the script; layouts of release 1.0 (rebuilt at 4000a85, ``make final THREADS=4``), final-5
+     - c505158 for the script; layouts of release 1.0 (rebuilt at 4000a85, ``make final THREADS=4``), final-5
        (rebuilt at ddf2129, DEF sum b9bcdd6e as in final-5) and final-6
      - ``make wire-classes``: routed wire by the class of each net's driver
      - 
