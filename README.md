@@ -92,7 +92,7 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 | `make project-checks` | the project's own checks, each also on its broken input: floorplan, hold-buffer share, scan chains and shift simulation from the chain and group files, four-state reset run on the RTL and the netlists, IR of both loads at 1.0 and 1.25 times, SLVT share, read-back of the hand-off views |
 | `make handoff` | the hand-off views of the routed block into `build/fmr/handoff/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain and group files); `make handoff-views` copies the text views into `views/` |
 | `make ir-loads` | the static drop of the functional peak and the shift load at TT and SS, with maps and the shift schedule |
-| `make run-pictures LAYOUT_RUN=name`, `make floorplan-table LAYOUT_RUN=name`, `make unit-sizes` | the pictures and the plan's tables of a layout run |
+| `make run-pictures LAYOUT_RUN=name`, `make floorplan-table LAYOUT_RUN=name`, `make unit-sizes`, `make wire-classes` | the pictures and the plan's tables of a layout run; routed wire by net class |
 | `make model` | the Murphi models of the tracker protocol and pipeline (outside CI) |
 
 `build/` may be a link to a cache folder; CI starts without it.
