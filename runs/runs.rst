@@ -415,6 +415,26 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - total 990,557, 1,221,157 and 1,214,079 um; logic nets 851,086, 1,048,844 and 1,028,390 um; clock nets 23,908,
        63,536 and 67,732 um; hold-buffer nets 4,396, 7,968 and 5,820 um. The longer wire came with final-5 (gating
        and lane guides), not with final-6's packed arrays, and is mostly in logic nets
+   * - ci-8
+     - 935e7cd, clean clone, empty HOME, no copy of the locked files beside it
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - fails: two of CI's parallel sub-makes checked the placement stamp at once and one lost its temporary file
+       (``mv: cannot stat 'build/fmr/place/place.stamp.new'``); fixed in 96bcd25
+   * - ci-9
+     - d48dbfd (the tree of 96bcd25), clean clone, empty HOME, no copy of the locked files beside it
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (exit 0) in 827 s; design, bench, coverage, mutants, placement, sdc, constrained and exceptions pass;
+       equivalence of the placed netlist passes
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``.
