@@ -117,10 +117,10 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 Release 1.1 has a signed-off layout (signoff-7) but is not released. What stands open:
 
 - The release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder,
-  has not run. At the default of two tools at a time it should take about 4.5 hours with the flow (12 minutes of flow
-  from an empty folder, then in signoff-7 4 h 18 min from the hand-off views to the verdict and about 5 minutes of
-  project checks), and its peak memory is
-  to be recorded; signoff-7 peaked at 18.2 GB. The release note's 1.1 section follows that run.
+  has not run. At the default of two tools at a time it should take about 4.5 hours: 12 minutes of flow from an
+  empty folder, then, as in signoff-7, 4 h 18 min from the hand-off views to the verdict and about 5 minutes of
+  project checks. Its peak memory is to be recorded; signoff-7 peaked at 18.2 GB. The release note's 1.1 section
+  follows that run.
 - The global route of final-6 runs over the reduced (25% held back) capacity in 2,845 GCell edges before repair and
   3,683 after, all with free tracks, mostly over the descriptor SRAM columns next to the trackers (418 in final-5,
   1,015 in release 1.0). Detailed routing ends with no violation, and sign-off's routing check passes. The strict
