@@ -435,6 +435,19 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - passes (exit 0) in 827 s; design, bench, coverage, mutants, placement, sdc, constrained and exceptions pass;
        equivalence of the placed netlist passes
+   * - nofence-1
+     - 441ca68 in a scratch copy of the tree, with the two lines of ``flow/place.tcl`` that place and remove the lane
+       fences taken out; synthesis and floorplan of final-6
+     - placement, clock tree and routing (``flow/place.tcl``, ``flow/cts.tcl``, ``flow/route.tcl`` at 8 threads)
+     - +10.9 at global route (final-6: -6.1)
+     - 0 at global route
+     - +10.6 func, -66.1 shift at FF at global route (flow)
+     - 408 edges over the reduced capacity before repair, 238 after (final-6: 2,845 and 3,683); none over the real
+       capacity
+     - 0
+     - placement HPWL 813,883 um after the first placement and 975,856 um after the timing-driven one, against
+       973,016 and 1,042,391 um with the fences (final-6) and 684,540 and 876,621 um in release 1.0. The lane fences
+       of the first placement cause most of final-6's global-route overflow and 6.4% of its placement HPWL
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``.

@@ -128,9 +128,12 @@ Release 1.1 has a signed-off layout (signoff-7) but is not released. What stands
   has it (`gr-reduced`). final-6 also has 22.6% more wire than release 1.0 (1,212,394 um against 989,017 in
   signoff-4). Run wire-1 splits the routed wire by net class on the three layouts: the increase came with final-5,
   which has as much wire as final-6, and is mostly in logic nets (851,086 um in release 1.0, 1,048,844 in final-5,
-  1,028,390 in final-6), with 40,000 um more on clock nets. So final-6's larger overflow is not more wire but where
-  its placement puts it. Whether the lane guides or the gates' enables lengthen the logic nets has not been
-  separated.
+  1,028,390 in final-6), with 40,000 um more on clock nets. Run nofence-1 placed and routed final-6's netlist without the
+  lane fences of the first placement: global route then ran over the reduced capacity on 408 edges before repair and
+  238 after, the flow's setup at global route was +10.9 ps against -6.1, detailed routing ended clean, and placement
+  HPWL was 6.4% shorter. So the fences, which the review's finding asked for to place the trackers by data flow,
+  cause most of the overflow. Dropping them changes the signed-off layout, so it is left to the next layout job;
+  even without them 238 edges stay over.
 - The flow's timer reads the scan input paths of gated chain heads against a clock reference that is early in shift
   at FF, so the flow pads them with hold cells (6,135 hold buffers, 2.66% of cell area, against 3,448 in release 1.0)
   that sign-off does not need. `runs/final-5.rst` gives the paths. The same buffers set the worst func setup end at
