@@ -131,9 +131,10 @@ Release 1.1 has a signed-off layout (signoff-7) but is not released. What stands
   1,028,390 in final-6), with 40,000 um more on clock nets. Run nofence-1 placed and routed final-6's netlist without the
   lane fences of the first placement: global route then ran over the reduced capacity on 408 edges before repair and
   238 after, the flow's setup at global route was +10.9 ps against -6.1, detailed routing ended clean, and placement
-  HPWL was 6.4% shorter. So the fences, which the review's finding asked for to place the trackers by data flow,
-  cause most of the overflow. Dropping them changes the signed-off layout, so it is left to the next layout job;
-  even without them 238 edges stay over.
+  HPWL was 6.4% shorter. But without them both trackers lie in the north half, lane 0's away from its macro row in the
+  south (`runs/images/nofence-1-placement.png`), which the finding rejected. So the fences give the places that the
+  data flow asks for and cost most of the overflow. Places at less cost change the signed-off layout and are left to
+  the next layout job; even without fences 238 edges stay over.
 - The flow's timer reads the scan input paths of gated chain heads against a clock reference that is early in shift
   at FF, so the flow pads them with hold cells (6,135 hold buffers, 2.66% of cell area, against 3,448 in release 1.0)
   that sign-off does not need. `runs/final-5.rst` gives the paths. The same buffers set the worst func setup end at
