@@ -449,6 +449,15 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
        973,016 and 1,042,391 um with the fences (final-6) and 684,540 and 876,621 um in release 1.0. The lane fences
        of the first placement cause most of final-6's global-route overflow and 6.4% of its placement HPWL. Without
        them both trackers lie in the north half (``images/nofence-1-placement.png``)
+   * - ci-10
+     - b6a7952, clean clone, empty HOME, no copy of the locked files beside it
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (exit 0) in 870 s
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``.
