@@ -149,5 +149,4 @@ Release 1.1 has a signed-off layout (signoff-7) but is not released. What stands
 - From release 1.0 and still open: the cell count is about twice the planned 50,000 (sign-off's size check passes
   against the locked 100,000), and one context-regfile clock mutant cannot be caught at the ports.
 - CI (`.ci/run` with an empty HOME) passed on clean clones of 96bcd25's tree in 827 s (ci-9) and of b6a7952 in 870 s
-  (ci-10). ci-8 before it failed
-  on a race of two parallel sub-makes over one stamp file, which 96bcd25 fixed.
+  (ci-10). ci-8 before them failed on a race of two parallel sub-makes over one stamp file, which 96bcd25 fixed.
