@@ -8,7 +8,8 @@ about 102,000 cells, with scan in 16 chains on four staggered shift clocks.
 
 <img src="doc/images/fmr_layout.png" width="420" alt="placed cells of fmr by unit">
 
-The placed cells of run final-6 by unit, without wires (`make run-pictures LAYOUT_RUN=final-6`): lane 0's tracker in
+The placed cells of run final-6 by unit, without wires (`make run-pictures LAYOUT_RUN=final-6`, committed at ed51324;
+signoff-7 rebuilt the same layout, so the picture is current): lane 0's tracker in
 the south band along its macro row, lane 1's in the north band along its own, the crossbar at the east edge between
 them and replica steering west of it, with the monitor keep-out at 40% of the width and 60% of the height. The routed
 layout and the global-route congestion of the same run are in `runs/images/`.
@@ -28,6 +29,12 @@ Closed in release 1.0: the 16-entry RTL and its re-freeze, the outline goals, ti
 at the port registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the
 hand-off views with their read-back check, the release from a clean checkout, and the Murphi models (`make model`,
 run model-1 at 22af78f).
+
+Closed in the release 1.1 work, on final-6 in signoff-7 at 0224e12 unless named: the whole recorded sign-off
+(SIGNOFF PASS), the power aim (45.00 mW against at most 47.9), the light-load figure (11.155 mW, power-3), every
+target of release 1.0 kept, and the review findings on release memory (`SIGNOFF_JOBS=2`, signoff-7 peak 18.2 GB),
+Liberty per corner, monitor access, IR unknown bits, functional paths in the excerpt, the GDS comparison (run base-1)
+and the unknown captured bits. Open: the release run and the review's floorplan finding in its strict form (see Open).
 
 ## RTL freeze
 
@@ -55,7 +62,7 @@ review finding or a failing test.
 Each figure names its run (see `runs/runs.rst`). release-1 is the release run of 1.0 at 4000a85 from a clean checkout,
 with the whole sign-off and the project checks. The release 1.1 column gives signoff-7, the whole recorded sign-off
 of final-6 at 0224e12 with the project checks after it, unless a row names another run: power-3 is the light-load
-power check on the same layout, power-1 the power of release 1.0 rebuilt at f180f1c.
+power check on the same layout at 0224e12, power-1 the power of release 1.0 rebuilt at f180f1c.
 
 | target | specification | release 1.0 (release-1) | release 1.1 (signoff-7 on final-6) |
 |---|---|---|---|
@@ -68,7 +75,7 @@ power check on the same layout, power-1 the power of release 1.0 rebuilt at f180
 | Read throughput, write copies | 2.0 requests, 4.0 copies per cycle | 2.000, 4.000 | 2.000, 4.000 (bench 16 of 16) |
 | Latencies | at most 12 and 6 cycles | 10 and 6 | 10 and 6 |
 | Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 99.59%, 98.08%; 29 of 30 | 99.81%, 98.48%; 30 of 30, control 16 of 20 |
-| Cells at synthesis | sign-off allows 1.5 times the locked 100,000 | 101,845, 15,071.7 um2 | 101,690, 15,184.9 um2 (sign-off counts 101,680) |
+| Cells at synthesis | sign-off allows 1.5 times the locked 100,000 | 101,845, 15,071.7 um2 | 101,690, 15,184.9 um2 (synthesis of signoff-7's build; sign-off counts 101,680) |
 | Outline | ratio 1.39 to 1.41, at most 31,961 um2 | 149.688 x 209.520 um (31,363 um2) | 150.336 x 210.600 um (31,661 um2, 1.4009) |
 | Keep-out and monitor access | 25 um square, 2 um halo, no cells or M1 to M4 | M1 to M4 kept free; no way out above | also no M8, M9 over the square, a well free of M5 to M7 and a corridor on M7 to the north edge; `make floorplan-check` passes and fails on its broken case |
 | Pins and layers | as specified | pass | pass (`make floorplan-check`) |
