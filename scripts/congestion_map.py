@@ -26,8 +26,10 @@ CLASSES = [(0.2, 0xdbe9f6), (0.4, 0xa6cde3), (0.6, 0x74c476), (0.8, 0xf0e442), (
            (float("inf"), 0xa50026)]
 
 
+# KLayout ends a script with status 0 when it is given a message to exit with, so the message is printed first.
 def fail(message):
-    sys.exit(f"congestion map: {message}")
+    print(f"congestion map: {message}", file=sys.stderr)
+    sys.exit(1)
 
 
 # SETTINGS OF THE ROUTE STAGE
@@ -80,7 +82,8 @@ for component in design["components"]:
             fail(f"macro {component['name']} is not placed")
         size = [round(value * dbu) for value in sizes[component["master"]]]
         width, height = placed_size(size, component["orient"])
-        macros.append((component["x"], component["y"], component["x"] + width, component["y"] + height))
+        macros.append((component["x"], component["y"], component["x"] + width, component["y"] + height,
+                       component["master"]))
 keepout = [box for kind, box in design["blockages"] if kind == "placement"]
 
 # The grid's last GCell runs to the die edge.
@@ -151,14 +154,52 @@ if not guides:
 share = numpy.divide(demand, supply, out=numpy.zeros_like(demand), where=supply > 0)
 
 # OVERFLOW OF THE GLOBAL ROUTE
+# Each entry is a direction line, its nets, its tracks and its box.
 overflow = []
+directions_over = []
+direction = None
 with open(report_file) as text:
     for line in text:
         match = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
         if match:
+            if direction is None:
+                fail(f"box without a direction in {report_file}: {line.strip()}")
             overflow.append([float(value) for value in match.groups()])
-        elif line.startswith("violation type") and "congestion" not in line:
-            fail(f"unexpected entry in {report_file}: {line.strip()}")
+            directions_over.append(direction)
+            direction = None
+        elif line.startswith("violation type"):
+            kind = re.fullmatch(r"violation type: (Horizontal|Vertical) congestion", line.strip())
+            if not kind:
+                fail(f"unexpected entry in {report_file}: {line.strip()}")
+            direction = kind.group(1).lower()
+
+# SITES OF THE OVERFLOW
+# Each GCell over capacity is counted by its direction and by the macro that it lies over, if any, and else by the
+# nearest macro within 20 um of it, so that walls of macros show.
+NEAR = 20.0
+sites = {}
+for (x0, y0, x1, y1), kind in zip(overflow, directions_over):
+    x = (x0 + x1) / 2 * dbu
+    y = (y0 + y1) / 2 * dbu
+    site = "elsewhere"
+    nearest = None
+    for mx0, my0, mx1, my1, master in macros:
+        if mx0 <= x <= mx1 and my0 <= y <= my1:
+            site = f"over {master}"
+            break
+        distance = max(mx0 - x, x - mx1, 0.0) + max(my0 - y, y - my1, 0.0)
+        if distance <= NEAR * dbu and (nearest is None or distance < nearest[0]):
+            nearest = (distance, f"within {NEAR:.0f} um of {master}")
+    if site == "elsewhere" and nearest:
+        site = nearest[1]
+    sites[(kind, site)] = sites.get((kind, site), 0) + 1
+sites_file = os.path.splitext(out_file)[0] + "_sites.txt"
+with open(sites_file, "w") as text:
+    text.write(f"# run {run}: GCells over capacity in global route by direction and site; written by "
+               f"scripts/congestion_map.py\n")
+    for (kind, site), count in sorted(sites.items(), key=lambda item: (-item[1], item[0])):
+        text.write(f"{kind}\t{site}\t{count}\n")
+    text.write(f"total\t\t{len(overflow)}\n")
 
 # LAYOUT
 picture = Picture("congestion", 1.0 / dbu, [value / dbu for value in die])
@@ -177,7 +218,7 @@ for column in range(columns):
         box = pya.Box(int(edges["X"][column]), int(edges["Y"][row]), int(edges["X"][column + 1]),
                       int(edges["Y"][row + 1]))
         picture.insert(class_layers[index], box)
-for x0, y0, x1, y1 in macros:
+for x0, y0, x1, y1, master in macros:
     picture.insert(macro_layer, pya.Box(x0, y0, x1, y1))
 for x0, y0, x1, y1 in keepout:
     picture.insert(keepout_layer, pya.Box(x0, y0, x1, y1))

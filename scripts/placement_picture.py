@@ -38,8 +38,10 @@ SKIPPED_MASTERS = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MAX_NET_PINS = 16
 
 
+# KLayout ends a script with status 0 when it is given a message to exit with, so the message is printed first.
 def fail(message):
-    sys.exit(f"placement picture: {message}")
+    print(f"placement picture: {message}", file=sys.stderr)
+    sys.exit(1)
 
 
 # CELLS
