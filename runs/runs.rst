@@ -458,6 +458,19 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - passes (exit 0) in 870 s
+   * - congestion-1
+     - 9a07efa, on the route stage of final-6 as rebuilt at 0224e12
+     - ``make build/fmr/pictures/congestion.png LAYOUT_RUN=final-6``: the congestion map and its table of sites
+       (``images/final-6-congestion-sites.txt``)
+     - 
+     - 
+     - 
+     - 3,167 GCells over the reduced capacity in the route stage's congestion report (its log counts 3,683 edges),
+       2,728 of them horizontal
+     - 
+     - 1,101 horizontal GCells over the two node-group SRAMs and 1,454 within 20 um of them: 2,555 of 3,167 (81%).
+       The node-group SRAM is 42 um tall and blocks M1 to M4, so over it only M6 runs east to west. 50 lie over or
+       near the context regfiles, 1 near a descriptor SRAM, 562 elsewhere
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
 ``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``.

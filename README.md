@@ -129,8 +129,9 @@ Release 1.1 has a signed-off layout (signoff-7) but is not released. What stands
   project checks. Its peak memory is to be recorded; signoff-7 peaked at 18.2 GB. The release note's 1.1 section
   follows that run.
 - The global route of final-6 runs over the reduced (25% held back) capacity in 2,845 GCell edges before repair and
-  3,683 after, all with free tracks, mostly over the descriptor SRAM columns next to the trackers (418 in final-5,
-  1,015 in release 1.0). Detailed routing ends with no violation, and sign-off's routing check passes. The strict
+  3,683 after, all with free tracks (418 in final-5, 1,015 in release 1.0). Run congestion-1 places 81% of the
+  GCells over capacity over or within 20 um of the two node-group SRAMs, 42 um tall walls that leave only M6 for
+  wires east to west across them (`runs/images/final-6-congestion-sites.txt`). Detailed routing ends with no violation, and sign-off's routing check passes. The strict
   form of the review's floorplan finding (no overflow against the reduced capacity) is not met, and the pending list
   has it (`gr-reduced`). final-6 also has 22.6% more wire than release 1.0 (1,212,394 um against 989,017 in
   signoff-4). Run wire-1 splits the routed wire by net class on the three layouts: the increase came with final-5,
