@@ -1,12 +1,110 @@
-fmr release 1.0
-===============
+fmr releases
+============
+
+Release 1.1
+-----------
+
+Release 1.1 of ``fmr`` is commit ``f30ef547c8d75b9920041eb5442bd845c56e5f26`` (``f30ef54``). It gates the register clocks to cut power, with no
+change at the ports, and fixes the findings of the review of release 1.0 that the README does not list as open. The
+commits after it change the picture scripts' exit status on a bad input, this note, the README, the plan's words on
+the global-route overflow, the pending row of that overflow and the records of runs in ``runs/``; none changes the
+RTL, the constraints, the layout's scripts or their results.
+
+How it was signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+Run release-2 started from a fresh clone of the release commit, with an empty ``build/`` folder and an empty HOME,
+and ran one command::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--release
+
+That command synthesized the RTL, ran the whole layout flow to the merged GDS, wrote the bump feed points and built
+every hand-off view, and then ran ``signoff run signoff/fmr.toml -j 2 --release`` (two tools at a time, the default
+since release 1.0's review) and the project's own checks. It began at 09:23. Synthesis ended at 09:23:25, the merged GDS was written at 09:36:21 and the hand-off views by 09:40. The sign-off command ran from 09:40:50 to 13:40:52 (4 h 0 min), and the project checks ended at 13:51, 4 h 28 min after the start; the command exited 0. The CI run ci-11 ran beside it from 09:36 to 09:54.
+The machine's used memory peaked at 19.5 GB of 47 GB at 10:18 in the samples taken every 30 seconds (``memory peak:`` line of the run). The sign-off command
+ended with this verdict line::
+
+    SIGNOFF PASS fmr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The lock check was not applicable because the clone had no copy of the locked files beside it; ``signoff lock`` in
+the working repository passes. The record check compared the run's 23 main figures with ``runs/signoff.csv``, which
+signoff-7 wrote, and passed. The figures equal those of signoff-7: 45.00 mW, setup +5.394 ps (func, SS), hold
++9.641 ps (FF), die 31,660.8 um2, 101,680 cells in sign-off's count, 1,212,394 um of wire, port registers within
+24.9 ps. The routed DEF and the final netlist have the same SHA-256 sums as those of final-6 and signoff-7
+(f94ebc3a..., 257592409a...). The project checks that followed passed, and each failed on its broken input.
+
+Power before and after
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power check, triple-write workload, func mode, TT, and the same check on the latency run as the light
+load, split by ``scripts/power_split.py`` from each run's per-instance table (runs power-1 on release 1.0 rebuilt at
+f180f1c, signoff-7 and power-3 on the layout of this release), in mW:
+
+====================  ===========  ===========  ==========  ==========
+group                 write, 1.0   write, 1.1   light, 1.0  light, 1.1
+====================  ===========  ===========  ==========  ==========
+registers and gates   18.27        6.00         17.51       3.45
+clock tree            8.79         4.58         8.79        3.66
+logic                 8.01         9.49         0.16        0.19
+macros                24.59        24.57        3.85        3.85
+hold buffers          0.23         0.37         0.00        0.01
+total                 59.88        45.00        30.32       11.15
+====================  ===========  ===========  ==========  ==========
+
+The write workload draws 24.9% less than release 1.0, under the aim of at most 47.9 mW, and the light load 63%
+less. Registers and their clock tree fell from 27.1 to 10.6 mW on the write workload. The 379 clock gates and their
+enables add logic, and the macros are unchanged.
+
+Figures
+~~~~~~~
+
+From release-2, beside release-1:
+
+=====================================  ==========================================  ==========================================
+target                                 release-1 (1.0)                             release-2 (1.1)
+=====================================  ==========================================  ==========================================
+setup at SS, 1.0 GHz, every mode       worst +20.2 ps (func)                       worst +5.4 ps (func, scan input); functional +22.0 ps
+hold, every mode and corner            worst +13.5 ps at FF                        worst +9.6 ps at FF
+power, triple-write, func, TT          59.9 mW                                     45.0 mW
+clocks at the port registers           within 11.5 ps of their mean                within 24.9 ps of their mean (limit 50)
+throughput and latency (bench)         2.000, 4.000; 10 and 6 cycles               2.000, 4.000; 10 and 6 cycles
+coverage, mutants                      99.59%, 98.08%; 29 of 30                    99.81%, 98.48%; 30 of 30, control 16 of 20
+cells at synthesis (sign-off count)    101,835                                     101,680
+outline                                149.688 x 209.520 um, 31,363 um2            150.336 x 210.600 um, 31,661 um2
+IR of both loads at 1.25 times         2.32% func, 0.81% shift                     2.51% func, 1.01% shift
+hold buffers, SLVT                     1.57% of cell area; no SLVT                 2.66% of cell area; no SLVT
+=====================================  ==========================================  ==========================================
+
+Known limits
+~~~~~~~~~~~~
+
+Each item below is also listed in the README's open items or in the integration notes.
+
+* Global route. The global route of the layout runs over the capacity that the route stage holds for it (25% held
+  back) on 2,845 GCell edges before setup repair, all with free tracks; detailed routing and sign-off's routing, DRC
+  and LVS checks are clean. The review asked for a global route with no overflow before detailed routing, and this
+  release does not meet that (pending row ``gr-reduced``). 81% of those GCells lie over or within 20 um of the
+  node-group SRAMs (run congestion-1), which stand between each tracker's two halves and its context regfiles.
+* Hold buffers. The flow pads the scan inputs of gated chain heads with hold buffers that sign-off does not need
+  (6,135 buffers, 2.66% of cell area against 1.57% in release 1.0, limit 8%); the same buffers give the worst
+  func setup end at SS, a scan input at +5.4 ps.
+* Mutants. 30 of 30 and 16 of 20 in control logic are caught. The four control survivors are three terms of the
+  crossbar's copy selection and a tracker write-select bit held at 1; the bench is locked, and their better tests
+  wait for the next functional job.
+* SRAM timing, the register-file macros' missing layout, static IR only, and what sign-off leaves out: as in release
+  1.0 below; ``runs/signoff-7.rst`` lists the sign-off command's notes on this layout.
+* Run time. A whole sign-off takes about 4 hours here at two tools at a time, most of it in the three
+  constraint audits at SS, which run one after another.
+
+Release 1.0
+-----------
 
 Release 1.0 of the far-memory address router block ``fmr`` is commit ``4000a850f9c24d8ca478300cc6388f44d0415c15``
 (``4000a85``). A chip integrator takes the block from a checkout of that commit. The commits after it change only
 this note, the README, the integration notes' line on the release and the records of runs in ``runs/``.
 
 How it was signed off
----------------------
+~~~~~~~~~~~~~~~~~~~~~
 
 Run release-1 started from a fresh clone of the release commit with an empty ``build/`` folder and an empty HOME, and
 ran one command::
@@ -35,7 +133,7 @@ failed on a copy with one shape of the top cell moved by 10 database units (``ma
 has its row.
 
 Views
------
+~~~~~
 
 ``make handoff`` (part of ``make signoff``) builds each view into ``build/fmr/handoff/``. The text views are committed
 in ``views/``, and the sign-off run's rebuilt check found them equal to the views that it had just built.
@@ -77,7 +175,7 @@ in ``views/``, and the sign-off run's rebuilt check found them equal to the view
 each view, its check and how to use it.
 
 Figures
--------
+~~~~~~~
 
 From release-1, each equal to the recorded run signoff-4:
 
@@ -101,7 +199,7 @@ hold buffers, SLVT                     1.57% of cell area; no SLVT cell
 ``runs/release-1.rst`` lists what the sign-off command's notes say it left out of this run.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 Each item below is also listed in the README's open items or in the integration notes.
 

@@ -471,9 +471,29 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 1,101 horizontal GCells over the two node-group SRAMs and 1,454 within 20 um of them: 2,555 of 3,167 (81%).
        The node-group SRAM is 42 um tall and blocks M1 to M4, so over it only M6 runs east to west. 50 lie over or
        near the context regfiles, 1 near a descriptor SRAM, 562 elsewhere
+   * - ci-11
+     - e8e5230, clean clone, empty HOME, no copy of the locked files beside it, beside release-2
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (exit 0) in 1,095 s
+   * - release-2
+     - f30ef54, clean clone, empty build folder and HOME
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release``: synthesis, flow to GDS, views, whole sign-off with
+       ``--release`` at two tools at a time, project checks
+     - +5.4 (sign-off, func SS)
+     - 
+     - +9.6 (sign-off, FF)
+     - 2,845 edges over the reduced capacity before repair, as final-6
+     - 0
+     - SIGNOFF PASS, 29 passed, record 23 of 23; 4 h 28 min; used memory peak 19.5 GB; DEF and netlist sums equal
+       to final-6 (``release-2.rst``)
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
-``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``.
+``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``release-2.rst``.
 The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
 final-6 (placement by unit, routed layout, global-route congestion) are in ``images/``, with final-5's congestion map and
 nofence-1's placement by unit.

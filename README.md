@@ -14,7 +14,7 @@ the south band along its macro row, lane 1's in the north band along its own, th
 them and replica steering west of it, with the monitor keep-out at 40% of the width and 60% of the height. The routed
 layout and the global-route congestion of the same run are in `runs/images/`.
 
-**Status: release 1.0 is commit 4000a85, signed off. Release 1.1 has a signed-off layout but no release run yet.**
+**Status: release 1.1 is commit f30ef54, signed off (run release-2); release 1.0 is commit 4000a85, signed off (run release-1).**
 Run release-1 cloned 4000a85 into an empty build folder and ran the whole flow and sign-off, which printed
 `SIGNOFF PASS fmr: 30 passed; not applicable: frozen, antenna, levels, faults`; `doc/release.rst` is its release
 note. Release 1.1 gates the register clocks to cut power. Its layout is final-6 (RTL at 4e5e64b, where the gated
@@ -23,7 +23,11 @@ per element; `runs/final-6.rst`). Run signoff-7 rebuilt final-6 at 0224e12 into 
 DEF and netlist sums, and its whole sign-off with `--record` printed
 `SIGNOFF PASS fmr: 29 passed; not applicable: frozen, antenna, levels, faults, record`, at 45.00 mW (24.9% below
 release 1.0); the project checks that followed passed (`runs/signoff-7.rst`). Its figures are in
-`runs/signoff.csv`. The release run of 1.1 from a clean checkout has not run yet.
+`runs/signoff.csv`. Run release-2 cloned f30ef54 into an empty build folder with an empty HOME and ran
+`make signoff THREADS=8 SIGNOFF_ARGS=--release`: `SIGNOFF PASS fmr: 29 passed; not applicable: lock, frozen,
+antenna, levels, faults` (lock: no copy of the locked files beside the clone), record 23 of 23 against signoff-7,
+the same DEF and netlist sums as final-6, project checks passed, 4 h 28 min, used memory peak 19.5 GB of 47
+(`runs/release-2.rst`). The release note's 1.1 section in `doc/release.rst` gives the power split before and after.
 
 Closed in release 1.0: the 16-entry RTL and its re-freeze, the outline goals, timing in every mode and corner, clocks
 at the port registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the
@@ -34,7 +38,8 @@ Closed in the release 1.1 work, on final-6 in signoff-7 at 0224e12 unless named:
 (SIGNOFF PASS), the power aim (45.00 mW against at most 47.9), the light-load figure (11.155 mW, power-3), every
 target of release 1.0 kept, and the review findings on release memory (`SIGNOFF_JOBS=2`, signoff-7 peak 18.2 GB),
 Liberty per corner, monitor access, IR unknown bits, functional paths in the excerpt, the GDS comparison (run base-1)
-and the unknown captured bits. Open: the release run and the review's floorplan finding in its strict form (see Open).
+and the unknown captured bits, and the release from a clean checkout (release-2, peak 19.5 GB). Open: the review's
+floorplan finding in its strict form (see Open).
 
 ## RTL freeze
 
@@ -123,11 +128,6 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 Release 1.1 has a signed-off layout (signoff-7) but is not released. What stands open:
 
-- The release run, `make signoff THREADS=8 SIGNOFF_ARGS=--release` from a clean checkout with an empty build folder,
-  has not run. At the default of two tools at a time it should take about 4.5 hours: 12 minutes of flow from an
-  empty folder, then, as in signoff-7, 4 h 18 min from the hand-off views to the verdict and about 5 minutes of
-  project checks. Its peak memory is to be recorded; signoff-7 peaked at 18.2 GB. The release note's 1.1 section
-  follows that run.
 - The global route of final-6 runs over the reduced (25% held back) capacity in 2,845 GCell edges before repair and
   3,683 after, all with free tracks (418 in final-5, 1,015 in release 1.0). Run congestion-1 places 81% of the
   GCells over capacity over or within 20 um of the two node-group SRAMs, 42 um tall walls that leave only M6 for
