@@ -67,9 +67,10 @@ review finding or a failing test.
 Each figure names its run (see `runs/runs.rst`). release-1 is the release run of 1.0 at 4000a85 from a clean checkout,
 with the whole sign-off and the project checks. The release 1.1 column gives signoff-7, the whole recorded sign-off
 of final-6 at 0224e12 with the project checks after it, unless a row names another run: power-3 is the light-load
-power check on the same layout at 0224e12, power-1 the power of release 1.0 rebuilt at f180f1c.
+power check on the same layout at 0224e12, power-1 the power of release 1.0 rebuilt at f180f1c. The release run of
+1.1, release-2 at f30ef54, gave the same sign-off figures as signoff-7 (its record check passed, 23 of 23).
 
-| target | specification | release 1.0 (release-1) | release 1.1 (signoff-7 on final-6) |
+| target | specification | release 1.0 (release-1) | release 1.1 (signoff-7 on final-6; release-2 at f30ef54 equal) |
 |---|---|---|---|
 | Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture | met everywhere: worst +20.2 ps (func, SS) | met everywhere: worst +5.4 ps (func, SS, a scan input); worst functional end +22.0 ps; shift +838 ps, capture +783 ps |
 | Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +13.5 ps at FF | worst +9.6 ps at FF |
