@@ -9,7 +9,7 @@ about 102,000 cells, with scan in 16 chains on four staggered shift clocks.
 <img src="doc/images/fmr_layout.png" width="420" alt="placed cells of fmr by unit">
 
 The placed cells of run final-6 by unit, without wires (`make run-pictures LAYOUT_RUN=final-6`, committed at ed51324;
-signoff-7 rebuilt the same layout, so the picture is current): lane 0's tracker in
+signoff-7 at 0224e12 and release-2 at f30ef54 rebuilt the same layout with the same DEF sum, so the picture is current): lane 0's tracker in
 the south band along its macro row, lane 1's in the north band along its own, the crossbar at the east edge between
 them and replica steering west of it, with the monitor keep-out at 40% of the width and 60% of the height. The routed
 layout and the global-route congestion of the same run are in `runs/images/`.
@@ -127,12 +127,13 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 ## Open
 
-Release 1.1 has a signed-off layout (signoff-7) but is not released. What stands open:
+Release 1.1 is released (f30ef54, run release-2). What stands open, each also in the release note and, for the
+floorplan finding, in `signoff/pending`:
 
 - The global route of final-6 runs over the reduced (25% held back) capacity in 2,845 GCell edges before repair and
   3,683 after, all with free tracks (418 in final-5, 1,015 in release 1.0). Run congestion-1 places 81% of the
   GCells over capacity over or within 20 um of the two node-group SRAMs, 42 um tall walls that leave only M6 for
-  wires east to west across them (`runs/images/final-6-congestion-sites.txt`). Detailed routing ends with no violation, and sign-off's routing check passes. The strict
+  wires east to west across them (`runs/images/final-6-congestion-sites.txt`, congestion-1 at 9a07efa). Detailed routing ends with no violation, and sign-off's routing check passes. The strict
   form of the review's floorplan finding (no overflow against the reduced capacity) is not met, and the pending list
   has it (`gr-reduced`). final-6 also has 22.6% more wire than release 1.0 (1,212,394 um against 989,017 in
   signoff-4). Run wire-1 splits the routed wire by net class on the three layouts: the increase came with final-5,
@@ -158,4 +159,6 @@ Release 1.1 has a signed-off layout (signoff-7) but is not released. What stands
 - From release 1.0 and still open: the cell count is about twice the planned 50,000 (sign-off's size check passes
   against the locked 100,000), and one context-regfile clock mutant cannot be caught at the ports.
 - CI (`.ci/run` with an empty HOME) passed on clean clones of 96bcd25's tree in 827 s (ci-9) and of b6a7952 in 870 s
-  (ci-10). ci-8 before them failed on a race of two parallel sub-makes over one stamp file, which 96bcd25 fixed.
+  (ci-10), and of e8e5230 in 1,095 s beside the release run (ci-11). ci-8 before them failed on a race of two
+  parallel sub-makes over one stamp file, which 96bcd25 fixed.
+- No run is going on at the end of this session.
