@@ -23,6 +23,9 @@ source [file join [file dirname [info script]] fmr_common.sdc]
 
 # SCAN CHAINS
 # Chain c belongs to group c / 4.
+# The references are kept for one reading of this file only, so that a second reading, once the layout tool has a
+# scene for the mode, measures them again instead of keeping those of a reading that found no registers.
+array unset chain_reference
 foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
     foreach port [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]] {
         set clock [chain_clock $port shift_clk_[expr {$chain / 4}]]
