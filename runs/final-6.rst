@@ -41,10 +41,22 @@ The final DEF and netlist have SHA-256 sums starting f94ebc3a and 257592409a. Ce
 instance names in the final DEF (``clkbuf_*``, ``hold*``).
 
 The global route runs over the reduced capacity (25% held back) in about seven times as many GCell edges as in
-final-5, all with free tracks and none over the full capacity. The congestion map (``images/final-6-congestion.png``)
-puts them in two columns over the descriptor SRAMs of each lane and in the trackers' bands beside them. Detailed
-routing ended with no violation. The outline is 0.4 um narrower than final-5's, but we have not traced the rest of
-the difference, and we did not change the floorplan, because the sign-off of this layout had to start.
+final-5, all with free tracks and none over the full capacity: 2,845 edges by 2,978 tracks before setup repair and
+3,683 edges by 3,853 tracks after it. The congestion map (``images/final-6-congestion.png``) puts them in two columns
+over the descriptor SRAMs of each lane and in the trackers' bands beside them. Detailed routing ended with no
+violation by the router's count, which leaves out 24 shapes among cells, at supplies or at blockages (the first a
+metal spacing on M4). Sign-off's DRC and routing checks passed on this layout in signoff-7. The outline is 0.432 um
+narrower than final-5's (150.336 against 150.768 um), but we have not traced the rest of the difference, and we did
+not change the floorplan, because the sign-off of this layout had to start.
+
+Later runs on this layout traced the overflow. Run wire-1 found as much routed wire as in final-5, so the overflow
+lies in where the wire goes rather than in more of it (``wire-1.rst``). Run nofence-1 placed the same netlist without
+the lane fences and found them the cause of most of it (``nofence-1.rst``). Run congestion-1 sorted the GCells over
+capacity by site: 81% lie over or within 20 um of the node-group SRAMs and one near a descriptor SRAM, which
+replaces the reading of the map above as columns over the descriptor SRAMs (``congestion-1.rst``).
+
+The floorplan check of run checks-7 found the outline 51.96% full, and after placement, repair, the clock tree and
+hold repair the cells fill 57% of it (18,202 um2, the design area in the final report).
 
 The flow's timer still reads shift hold on the chain heads' scan inputs as failing (-35.1 ps at FF), for the reason
 given in ``final-5.rst``; sign-off times these paths one corner at a time.

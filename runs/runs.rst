@@ -492,8 +492,10 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - SIGNOFF PASS, 29 passed, record 23 of 23; 4 h 28 min; used memory peak 19.5 GB; DEF and netlist sums equal
        to final-6 (``release-2.rst``)
 
-Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``signoff-4.rst``,
-``release-1.rst``, ``power-1.rst``, ``final-5.rst``, ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``release-2.rst``.
+Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``final-4.rst``,
+``signoff-4.rst``, ``release-1.rst``, ``power-1.rst``, ``final-5.rst`` (with the floorplan trials exp-guides-1 to -7),
+``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``wire-1.rst``, ``nofence-1.rst``,
+``congestion-1.rst``, ``release-2.rst``.
 The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
 final-6 (placement by unit, routed layout, global-route congestion) are in ``images/``, with final-5's congestion map and
 nofence-1's placement by unit.

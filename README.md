@@ -45,22 +45,15 @@ floorplan finding in its strict form (see Open).
 
 Release 1.1 changes the frozen RTL for power, with the reason in the plan's section on register clock gating: 379
 clock gates on the register banks that hold their value in most cycles, with no change at the ports. Synthesis gives
-101,690 cells (14,455 registers) and 15,184.9 um2 (synthesis of final-6 at 4e5e64b; final-5 gave 103,052 and 15,294.5),
-against 101,845 cells and 15,071.7 um2 in release 1.0.
+101,690 cells (14,455 registers) and 15,184.9 um2 (synthesis of final-6 at 4e5e64b), against 101,845 cells and
+15,071.7 um2 in release 1.0.
 The gates and their enables add cells, and the banks that now load on a gated clock lose their hold multiplexers.
 The outline follows the netlist: 150.336 x 210.600 um (31,660.8 um2, ratio 1.4009; final-6), within the locked
 goals.
 
-The text below on the freeze is that of release 1.0.
-
-
-The RTL is frozen at commit 6d147a4. The range table went from 24 to 16 entries there, because synthesis had given
-about twice the planned cells and 16 is the count of the accepted range nearest the plan. Two assertions that judged
-random start states before the reset now wait for it. Synthesis gives 101,845 cells (14,455 registers) and
-15,071.7 um2 (synth-3 at 9e081b2; release-1 at 4000a85 gave the same). At 52% utilization with scan flops the outline
-is 149.688 um wide and 209.520 um tall (ratio 1.400, 31,363 um2; final-4 and release-1), within the locked goals of at most 31,961 um2 and a ratio of 1.39 to 1.41. The plan's floorplan section
-gives the derivation and a table of cells per unit. From the freeze on, an RTL change needs a reason from a report, a
-review finding or a failing test.
+Release 1.0 froze the RTL at commit 6d147a4, where the range table went from 24 to 16 entries and two assertions came
+to wait for the reset (`runs/final-4.rst` gives the reasons and that layout's outline). From the freeze on, an RTL
+change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -127,38 +120,21 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 ## Open
 
-Release 1.1 is released (f30ef54, run release-2). What stands open, each also in the release note and, for the
-floorplan finding, in `signoff/pending`:
+Release 1.1 is released (f30ef54, run release-2). What stands open, each item with a pointer to its record (the
+floorplan finding is also in `signoff/pending`):
 
-- The global route of final-6 runs over the reduced (25% held back) capacity in 2,845 GCell edges before repair and
-  3,683 after, all with free tracks (418 in final-5, 1,015 in release 1.0). Run congestion-1 places 81% of the
-  GCells over capacity over or within 20 um of the two node-group SRAMs, 42 um tall walls that leave only M6 for
-  wires east to west across them (`runs/images/final-6-congestion-sites.txt`, congestion-1 at 9a07efa). Detailed routing ends with no violation, and sign-off's routing check passes. The strict
-  form of the review's floorplan finding (no overflow against the reduced capacity) is not met, and the pending list
-  has it (`gr-reduced`). final-6 also has 22.6% more wire than release 1.0 (1,212,394 um against 989,017 in
-  signoff-4). Run wire-1 splits the routed wire by net class on the three layouts: the increase came with final-5,
-  which has as much wire as final-6, and is mostly in logic nets (851,086 um in release 1.0, 1,048,844 in final-5,
-  1,028,390 in final-6), with 40,000 um more on clock nets. Run nofence-1 placed and routed final-6's netlist without the
-  lane fences of the first placement: global route then ran over the reduced capacity on 408 edges before repair and
-  238 after, the flow's setup at global route was +10.9 ps against -6.1, detailed routing ended clean, and placement
-  HPWL was 6.4% shorter. But without them both trackers lie in the north half, lane 0's away from its macro row in the
-  south (`runs/images/nofence-1-placement.png`), which the finding rejected. So the fences give the places that the
-  data flow asks for and cost most of the overflow. Places at less cost change the signed-off layout and are left to
-  the next layout job; even without fences 238 edges stay over.
-- The flow's timer reads the scan input paths of gated chain heads against a clock reference that is early in shift
-  at FF, so the flow pads them with hold cells (6,135 hold buffers, 2.66% of cell area, against 3,448 in release 1.0)
-  that sign-off does not need. `runs/final-5.rst` gives the paths. The same buffers set the worst func setup end at
-  SS (+5.4 ps, a scan input timed against `clk`).
-- Mutants on final-6's RTL: 30 of 30 caught and 16 of 20 in control logic (signoff-7). The control survivors are three
-  terms of the crossbar's copy selection (`rtl/fmr_egress_xbar.sv`, lines 328 and 338) and a tracker write-select bit
-  held at 1 (`rtl/fmr_tracker.sv`, line 382). The bench is locked, so their better tests wait for the next functional
-  job. The runs on final-5's RTL caught 26 or 27 of 30, with these survivors: a crossbar queue gate's
-  enable stuck at 1 and a tracker slot gate's scan input inverted (both only cost power), a write-pointer bit behind a
-  closed queue gate, three terms of the crossbar's copy selection, and mutants in the descriptor SRAM wrapper and the
-  test clock generator.
-- From release 1.0 and still open: the cell count is about twice the planned 50,000 (sign-off's size check passes
-  against the locked 100,000), and one context-regfile clock mutant cannot be caught at the ports.
-- CI (`.ci/run` with an empty HOME) passed on clean clones of 96bcd25's tree in 827 s (ci-9) and of b6a7952 in 870 s
-  (ci-10), and of e8e5230 in 1,095 s beside the release run (ci-11). ci-8 before them failed on a race of two
-  parallel sub-makes over one stamp file, which 96bcd25 fixed.
+- The global route of final-6 runs over the reduced capacity on 2,845 GCell edges before repair, all with free tracks,
+  and detailed routing is clean, so the strict form of the review's floorplan finding is not met (`gr-reduced`). The
+  lane fences cause most of it, and 81% lies at the node-group SRAMs (`runs/nofence-1.rst`, `runs/congestion-1.rst`).
+- final-6 has 22.6% more routed wire than release 1.0, mostly in logic nets and since final-5. Whether the lane guides
+  or the gates' enables lengthen those nets has not been separated (`runs/wire-1.rst`).
+- The flow's timer reads the scan inputs of gated chain heads against a clock reference early in shift at FF and pads
+  them with hold buffers that sign-off does not need (6,135, 2.66% of cell area). They also set the worst func setup
+  end at SS (+5.4 ps, a scan input). `runs/final-5.rst` gives the paths.
+- Mutants, listed and unchanged: signoff-7's four control survivors, `rtl/fmr_egress_xbar.sv` lines 328 and 338 (three
+  copy-selection terms) and `rtl/fmr_tracker.sv` line 382 (a write-select bit held at 1), and signoff-4's context-regfile
+  clock mutant. Their tests come with the next change of function, since the bench is locked until then (`runs/signoff-7.rst`).
+- From release 1.0: the cell count is about twice the planned 50,000, and sign-off's size check passes against the
+  locked 100,000 (`doc/release.rst`, known limits of release 1.0).
+- CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-11 on e8e5230 in 1,095 s (`runs/runs.rst`).
 - No run is going on at the end of this session.
