@@ -84,3 +84,33 @@ gds-compare-broken: $(BUILD)/final/final.gds
 	out=$$(python3 scripts/gds_compare.py $< $(GDS_COMPARE_DIR)/moved.gds); status=$$?; printf '%s\n' "$$out"; \
 	rm -f $(GDS_COMPARE_DIR)/moved.gds; \
 	test $$status -eq 1 && printf '%s\n' "$$out" | grep -q '^gds compare: FAIL first difference'
+
+# FLOW TIMER AGAINST SIGN-OFF
+# The final report's session times a layout, and the worst slack of each end is set beside sign-off's for the same
+# mode and corner, by path class. TIMER_DB and TIMER_SIGNOFF name another layout and the sign-off timing folder of it.
+# The broken case holds a flow slack that is not a number, a sign-off row without its startpoint and no sign-off table
+# for func at FF, so the comparison must fail on all three.
+TIMER_DB ?= $(BUILD)/final/final.odb
+TIMER_SIGNOFF ?= build/signoff/$(DESIGN)/timing
+TIMER_COMPARE_DIR = $(BUILD)/timer_compare/$(LAYOUT_RUN)
+TIMER_COMPARE_BROKEN := tests/cases/timer_compare_broken
+
+.PHONY: timer-compare timer-compare-broken
+
+timer-compare:
+	@$(layout_run_named)
+	mkdir -p $(TIMER_COMPARE_DIR)
+	TIMER_COMPARE_DB=$(abspath $(TIMER_DB)) TIMER_COMPARE_OUT=$(abspath $(TIMER_COMPARE_DIR))/flow.tsv \
+		$(call run_layout,scripts/timer_compare.tcl,$(TIMER_COMPARE_DIR)/timer_compare.log) > /dev/null || \
+		{ grep -E 'ERROR|FAIL' $(TIMER_COMPARE_DIR)/timer_compare.log | tail -20; exit 1; }
+	grep '^timer compare' $(TIMER_COMPARE_DIR)/timer_compare.log
+	python3 scripts/timer_compare.py $(TIMER_COMPARE_DIR)/flow.tsv $(TIMER_SIGNOFF) --run '$(LAYOUT_RUN)' \
+		--scan-table $(TIMER_COMPARE_DIR)/scan_inputs.rst > $(TIMER_COMPARE_DIR)/classes.rst
+	cat $(TIMER_COMPARE_DIR)/classes.rst $(TIMER_COMPARE_DIR)/scan_inputs.rst
+
+timer-compare-broken:
+	out=$$(python3 scripts/timer_compare.py $(TIMER_COMPARE_BROKEN)/flow.tsv $(TIMER_COMPARE_BROKEN)/timing \
+		--run broken --scan-table /dev/null 2>&1 >/dev/null); status=$$?; printf '%s\n' "$$out"; \
+	test $$status -eq 1 && printf '%s\n' "$$out" | grep -q "slack 'n/a' is not a number" && \
+	printf '%s\n' "$$out" | grep -q 'a slack row of 6 fields' && \
+	printf '%s\n' "$$out" | grep -q 'func/FF/sta.tsv: missing'
