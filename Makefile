@@ -90,7 +90,7 @@ signoff: final power-sources handoff
 # The targets that sign-off does not measure, each with the broken input that it must fail on.
 PROJECT_CHECKS := floorplan-check floorplan-check-broken hold-share hold-share-broken scan-check \
 	reset-x reset-x-netlist reset-x-broken ir-loads ir-loads-broken vt-share vt-share-broken \
-	handoff-check handoff-check-broken signoff-excerpt-broken
+	handoff-check handoff-check-broken signoff-excerpt-broken spare-check spare-check-broken timer-compare-broken
 
 project-checks:
 	$(MAKE) $(PROJECT_CHECKS)

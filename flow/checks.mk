@@ -85,6 +85,32 @@ gds-compare-broken: $(BUILD)/final/final.gds
 	rm -f $(GDS_COMPARE_DIR)/moved.gds; \
 	test $$status -eq 1 && printf '%s\n' "$$out" | grep -q '^gds compare: FAIL first difference'
 
+# SPARE CELLS
+# The list of spare cells from the routed DEF and the hand-off netlist, which must agree on each spare's cell and
+# place, with every input tied, every output open and no spare in a scan chain. spare-list-copy refreshes the
+# committed copy in views/. The broken netlist has one spare's output wired to its tie net.
+SPARE_LIST := $(BUILD)/handoff/$(DESIGN)_spares.csv
+SPARE_RUN ?= $(if $(LAYOUT_RUN),$(LAYOUT_RUN),of this build)
+spare_list = python3 scripts/spare_list.py --def $(BUILD)/final/final.def --settings flow/settings.tcl --lef $(CELL_LEFS) \
+	--chains $(BUILD)/handoff/$(DESIGN)_chains.txt --run '$(SPARE_RUN)'
+
+.PHONY: spare-check spare-check-broken spare-list-copy
+
+spare-check: $(BUILD)/handoff/$(DESIGN).v $(BUILD)/final/final.def
+	$(spare_list) --netlist $(BUILD)/handoff/$(DESIGN).v --out $(SPARE_LIST)
+
+spare-list-copy: spare-check
+	@$(layout_run_named)
+	mkdir -p views
+	cp $(SPARE_LIST) views/
+
+spare-check-broken: $(BUILD)/handoff/$(DESIGN).v $(BUILD)/final/final.def
+	mkdir -p $(BUILD)/spares_broken
+	sed -f tests/cases/spares_broken.sed $(BUILD)/handoff/$(DESIGN).v > $(BUILD)/spares_broken/$(DESIGN).v
+	! cmp -s $(BUILD)/handoff/$(DESIGN).v $(BUILD)/spares_broken/$(DESIGN).v
+	out=$$($(spare_list) --netlist $(BUILD)/spares_broken/$(DESIGN).v --out $(BUILD)/spares_broken/spares.csv 2>&1); \
+	status=$$?; printf '%s\n' "$$out"; test $$status -eq 1 && printf '%s\n' "$$out" | grep -q '^spare list: FAIL output'
+
 # FLOW TIMER AGAINST SIGN-OFF
 # The final report's session times a layout, and the worst slack of each end is set beside sign-off's for the same
 # mode and corner, by path class. TIMER_DB and TIMER_SIGNOFF name another layout and the sign-off timing folder of it.

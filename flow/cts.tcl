@@ -53,8 +53,8 @@ report_clock_skew
 # SETUP
 # The port budgets count from the tree's mean latency, which the constraints read once the tree is built.
 set ::clock_tree_built 1
-read_mode func $sdc_func
 estimate_parasitics -placement
+reload_func_modes
 repair_timing -setup
 detailed_placement
 

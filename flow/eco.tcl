@@ -15,6 +15,7 @@ foreach {layer resistance} $top_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance
 }
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+reload_modes
 report_stage eco routed
 
 # HOLD REPAIR

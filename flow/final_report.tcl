@@ -10,6 +10,7 @@ source [file join $root flow reports.tcl]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final/final.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+reload_modes
 report_stage final_report final
 source [file join $root scripts hold_share.tcl]
 report_hold_share

@@ -103,13 +103,13 @@ proc crosses_track {center half origin step} {
 
 # MACRO ROWS
 # Lane 0 sits flush with the south edge and lane 1 with the north edge, west to east in the plan's order, both lanes at
-# the same x so that they time alike. Macros of one master and lane take the plan's places in the order of their names.
+# the same x so that they time alike. Each place of the plan names the wrapper of its macro.
 # A channel that a pin edge faces is wider than one between two backs. A macro that reaches the height of the keep-out
 # in either lane stays a channel east of it. Each macro then moves east until its pins are clear of the tracks of the
 # layers above and below.
 proc place_macro_rows {width height keepout} {
     global macros macro_plan macro_reference_width macro_channel macro_pin_channel macro_halo macro_pin_clear_layers \
-        macro_y_grid dbu
+        macro_y_grid macro_pin_clearance dbu
     set scale [expr {$width / $macro_reference_width}]
     lassign [lmap value $keepout { microns $value }] keepout_x0 keepout_y0 keepout_x1 keepout_y1
 
@@ -158,12 +158,12 @@ proc place_macro_rows {width height keepout} {
         set east_edge [expr {$x + $master_width}]
 
         foreach {lane y} $rows {
-            set names [lsort -dictionary [expr {[dict exists $pool $lane,$master] ? [dict get $pool $lane,$master] : {}}]]
-            if {![llength $names]} {
-                error "lane $lane has no $master left for $role"
+            set names [expr {[dict exists $pool $lane,$master] ? [dict get $pool $lane,$master] : {}}]
+            set name [lsearch -inline -glob $names "*.u_$role.*"]
+            if {$name eq ""} {
+                error "lane $lane has no $master named $role"
             }
-            set name [lindex $names 0]
-            dict set pool $lane,$master [lrange $names 1 end]
+            dict set pool $lane,$master [lsearch -all -inline -exact -not $names $name]
             set inst [[ord::get_db_block] findInst $name]
             $inst setPlacementStatus NONE
             place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
@@ -171,6 +171,9 @@ proc place_macro_rows {width height keepout} {
             if {[$inst getHalo] eq "NULL"} {
                 set halo [expr {round($macro_halo * $dbu)}]
                 odb::dbBox_create $inst $halo $halo $halo $halo
+            }
+            if {[dict exists $macro_pin_clearance $master]} {
+                make_pin_clearance $inst $orientation [dict get $macro_pin_clearance $master]
             }
             puts [format "macro %-16s lane %d  %-44s x %8.3f  y %8.3f  %s" $role $lane $name $x $y $orientation]
         }
@@ -180,6 +183,24 @@ proc place_macro_rows {width height keepout} {
             error "macros outside the plan: $names"
         }
     }
+}
+
+# A soft blockage in front of a macro's pin edge, beyond its halo, keeps the first placement's cells out of the strip
+# that the pin wires cross.
+proc make_pin_clearance {inst orientation depth} {
+    global macro_halo dbu
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set depth [expr {round($depth * $dbu)}]
+    if {$orientation eq "R0"} {
+        set x1 [expr {[$box xMin] - $halo}]
+        set x0 [expr {$x1 - $depth}]
+    } else {
+        set x0 [expr {[$box xMax] + $halo}]
+        set x1 [expr {$x0 + $depth}]
+    }
+    set blockage [odb::dbBlockage_create [ord::get_db_block] $x0 [$box yMin] $x1 [$box yMax]]
+    $blockage setSoft
 }
 
 # KEEP-OUT
@@ -281,6 +302,10 @@ lassign [build_floorplan $core_area] width height keepout
 set taps [tap_area]
 set used [expr {($cell_area + $macro_area + $taps) / ($width * $height)}]
 puts [format "outline %.3f x %.3f um, core %.1f um2, taps %.1f um2, utilization %.2f%%" $width $height [expr {$width * $height}] $taps [expr {100 * $used}]]
+
+# SPARE CELLS
+source [file join $root flow spares.tcl]
+place_spare_clusters $width $height
 
 # POWER GRID
 # Once the straps are cut at the square, its M8 and M9 obstructions come off again. No signal uses those layers, and

@@ -16,7 +16,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set fences [place_lane_fences $block [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
-global_placement -density $place_density -skip_io
+global_placement -density $place_density -random_seed $place_seed -skip_io
 remove_lane_fences $fences
 if {$scan_stitch_script ne ""} {
     source $scan_stitch_script
@@ -39,7 +39,8 @@ foreach port [get_ports -filter "direction == output"] {
 }
 
 # TIMING-DRIVEN GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -incremental -density $place_density
+global_placement -timing_driven -routability_driven -incremental -density $place_density -random_seed $place_seed \
+    -routability_target_rc_metric $place_routing_target
 estimate_parasitics -placement
 repair_design
 

@@ -14,7 +14,9 @@ proc lane_of {name} {
     return shared
 }
 
-proc label_lanes {block} {
+# Labels every logic cell: a named cell takes the label that label_of gives its name, and a cell without a unit's name
+# takes the label of the named cell that reaches it first through nets of at most lane_guide_fanout pins.
+proc label_cells {block label_of} {
     set labels [dict create]
     set frontier {}
     foreach inst [$block getInsts] {
@@ -22,7 +24,11 @@ proc label_lanes {block} {
         if {[$master isBlock] || [$master getType] ne "CORE" || [string index [$inst getName] 0] eq "_"} {
             continue
         }
-        dict set labels $inst [lane_of [$inst getName]]
+        set label [$label_of [$inst getName]]
+        if {$label eq ""} {
+            continue
+        }
+        dict set labels $inst $label
         lappend frontier $inst
     }
     while {[llength $frontier]} {
@@ -47,6 +53,10 @@ proc label_lanes {block} {
         set frontier $next
     }
     return $labels
+}
+
+proc label_lanes {block} {
+    label_cells $block lane_of
 }
 
 proc place_lane_fences {block width height} {

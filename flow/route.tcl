@@ -11,6 +11,7 @@ file mkdir $results/route
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $results/route/congestion.rpt
 estimate_parasitics -global_routing
+reload_modes
 
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
@@ -24,6 +25,13 @@ check_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_stage route global_route
+
+# A comparison of layouts stops here, at global route with its repair, and keeps the database for its pictures.
+if {[info exists ::env(GLOBAL_ROUTE_ONLY)] && $::env(GLOBAL_ROUTE_ONLY)} {
+    write_db $results/route/global_route.odb
+    write_def $results/route/global_route.def
+    exit
+}
 
 # ANTENNAS
 repair_antennas -jumper_only

@@ -50,12 +50,15 @@ proc scan_clock_group {clock_pin} {
 }
 
 # Group of every register on the scan flop masters given by a pattern, as a dict from the
-# instance name to {group source}.
+# instance name to {group source}. Spare flops, whose clock is tied, stay out of the chains.
 proc scan_register_groups {block master_pattern} {
   set groups [dict create]
   set cache [dict create]
   foreach inst [$block getInsts] {
     if {![regexp $master_pattern [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[string match "${::spare_prefix}_*" [$inst getName]]} {
       continue
     }
     set clock_pin [$inst findITerm CLK]

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] scan_groups.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 set scan_dir [file normalize [file join [file dirname [info script]] .. build fmr scan]]
 if {[info exists ::env(SCAN_DIR)]} {
   set scan_dir $::env(SCAN_DIR)
@@ -39,7 +40,12 @@ dict for {name result} $groups {
   lassign [$inst getLocation] x y
   set x [expr {$x + [$master getWidth] / 2}]
   set y [expr {$y + [$master getHeight] / 2}]
-  lset flops $group [linsert [lindex $flops $group] end [list $name $x $y $source]]
+  set branch [format "area_%d_%d" [expr {int($x / ($::scan_area_bin * $dbu))}] [expr {int($y / ($::scan_area_bin * $dbu))}]]
+  set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$clock_driver ne "NULL" && [regexp {^ICG} [[[$clock_driver getInst] getMaster] getName]]} {
+    set branch [[$clock_driver getInst] getName]
+  }
+  lset flops $group [linsert [lindex $flops $group] end [list $name $x $y $source $branch]]
 }
 set total [dict size $groups]
 if {$total < 2 * $::scan_chain_count} {
@@ -105,6 +111,37 @@ proc scan_serpentine {members} {
   return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Flops behind one clock gate stay together, so that a chain passes from one gated branch of the tree to another as
+# seldom as it can: a scan path between branches sees their skew in shift and may need hold cells. Flops on no gate
+# are taken together by squares of the die. The branches are walked in a serpentine of their centres, each branch's
+# flops in a serpentine of their own, entered from the end nearer to the flop before.
+proc scan_walk {members} {
+  set branches [dict create]
+  foreach member $members {
+    dict lappend branches [lindex $member 5] $member
+  }
+  set centres {}
+  dict for {branch flops} $branches {
+    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 2}]] / double([llength $flops])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 3}]] / double([llength $flops])}]
+    lappend centres [list $branch - $x $y]
+  }
+  set walk {}
+  foreach centre [scan_serpentine $centres] {
+    set piece [scan_serpentine [dict get $branches [lindex $centre 0]]]
+    if {[llength $walk] > 0} {
+      lassign [lindex $walk end] - - x y
+      set head [lindex $piece 0]
+      set tail [lindex $piece end]
+      if {abs([lindex $tail 2] - $x) + abs([lindex $tail 3] - $y) < abs([lindex $head 2] - $x) + abs([lindex $head 3] - $y)} {
+        set piece [lreverse $piece]
+      }
+    }
+    set walk [concat $walk $piece]
+  }
+  return $walk
+}
+
 # Takes count flops from the pool, each the nearest to the one before, starting at an anchor flop.
 # Returns the flops taken and the rest of the pool.
 proc scan_nearest {anchor pool count} {
@@ -159,7 +196,8 @@ set pool [dict create]
 set surplus [dict create]
 set needs {}
 foreach group {0 1 2 3} {
-  set walk [scan_serpentine [lmap member [lindex $flops $group] {linsert $member 1 $group}]]
+  set members [lmap member [lindex $flops $group] {linsert $member 1 $group}]
+  set walk [expr {$::scan_order_by_branch ? [scan_walk $members] : [scan_serpentine $members]}]
   set capacity 0
   for {set index 0} {$index < $per_group} {incr index} {
     incr capacity [dict get $chain_length [expr {$group * $per_group + $index}]]

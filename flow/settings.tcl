@@ -52,18 +52,19 @@ set row_height 0.27
 set x_grid 0.216
 set y_grid [expr {4 * $row_height}]
 
-# Macro rows, per lane along its own edge: role, master, architecture x on a 112 um die, orientation. The descriptor
-# words are read together by one block of logic, so they face one shared channel where that logic sits; the node-group
-# SRAM faces west, towards the placement logic that forms its address. The regfiles both face east: their M4
-# obstruction starts 0.1 um in from the pins, and facing west the router ran pin wires into that strip, within
-# spacing of the supply bars (150 violations), which it does not do facing east.
+# Macro rows, per lane along its own edge: the wrapper of each place, master, architecture x on a 112 um die,
+# orientation. The node-group SRAM stands at the west end, facing east to the descriptor SRAMs and the placement logic
+# that forms its address, so that no macro stands between a tracker and its context register files. The descriptor
+# words are read together by one block of logic, so they face one shared channel where that logic sits. The register
+# files face west to the tracker, word 1, which the tracker reads most, nearer to it; word 0's other partners,
+# replica steering and the crossbar, reach its pins from the middle band.
 set macro_reference_width 112.0
 set macro_plan {
-    descriptor_word0 fakeram_32x46      20.0 MY
-    descriptor_word1 fakeram_32x46      31.0 R0
-    node_group       fakeram7_256x32    64.0 R0
-    context0         fakeregfile_128x64 77.0 MY
-    context1         fakeregfile_128x64 90.0 MY
+    node_group       fakeram7_256x32      1.5 MY
+    descriptor_word0 fakeram_32x46       20.0 MY
+    descriptor_word1 fakeram_32x46       31.0 R0
+    context_word1    fakeregfile_128x64  77.0 R0
+    context_word0    fakeregfile_128x64  90.0 R0
 }
 
 # Channels between macro backs are 5 um; one that a pin edge faces also holds rows for the SRAM clock gate and the hold
@@ -71,6 +72,9 @@ set macro_plan {
 set macro_channel 5.0
 set macro_pin_channel 12.0
 set macro_halo 2.0
+
+# Depth of the soft blockage in front of the pin edge of each master named, in um.
+set macro_pin_clearance {}
 
 # The pins are M4 stubs 24 nm wide at one edge, beside the ends of the M4 supply bars, and are reached along M4 from
 # outside. A via dropped onto a regfile pin from an M5 track left M4 metal within spacing of the bar ends (about 900
@@ -99,10 +103,11 @@ set monitor_corridor_layers {M7}
 
 # Pins: west edge from south to north, east edge from south to north, as shares of the height.
 set pin_layers {M4 M6}
+# The request and completion pins of each lane keep clear of the node-group SRAM's height.
 set west_pins {
-    {req0_* cpl0_*} 0.02 0.44
+    {req0_* cpl0_*} 0.24 0.44
     {clk rst_n test_clk test_rst_n test_mode scan_en scan_in* scan_out* test_phase*} 0.44 0.56
-    {req1_* cpl1_*} 0.56 0.98
+    {req1_* cpl1_*} 0.56 0.76
 }
 set east_pins {
     {egr0_* ack0_*} 0.02 0.26
@@ -114,6 +119,21 @@ set east_pins {
 # Taps every 25 um in a row, staggered, so that no cell is over 25 um from a tap in either well.
 set tap_distance 25
 set row_min_width 6.0
+
+# SPARE CELLS
+# One cluster at each point of a grid with a pitch of at most 20 um, for metal-only changes: two NAND2, two NOR2, three
+# inverters, two buffers, an AOI21, an OAI21, an AO22 that with an inverter makes a 2:1 multiplexer, an AOI22, two flops
+# and a tie-low and a tie-high cell, 1.9 um2 a cluster. Regular threshold, like most of the function's cells.
+set spare_prefix spare
+set spare_max_pitch 20.0
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_cells {
+    NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
+    INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
+    AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+}
 
 # POWER GRID
 # Widths, pitches and offsets in um; pitch is per rail pair, so VDD and VSS alternate at half of it.
@@ -132,6 +152,13 @@ set grid_cut_pitch {M6 0.078 M8 0.114}
 # Extraction rules' values for M8 and M9, which the platform leaves at zero.
 set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
+# SCAN
+# Chains keep the flops behind one clock gate together, which took the hold cells on scan paths from 4,468 to 329
+# for twice the wire between flops (runs spares-1 and stitch-1); 0 walks each group by place alone.
+set scan_order_by_branch 1
+# Side in um of the squares in which flops on no clock gate are walked together.
+set scan_area_bin 10.0
+
 # PLACEMENT
 # Lane guides for the first placement: name pattern of each lane's units, and its band as shares of the height. The
 # search for a logic cell's lane stops at nets of more pins than the fan-out given, such as resets and selects.
@@ -141,6 +168,9 @@ set lane_guide_fanout 16
 # The trackers' slot logic is the most wire-hungry part of the die, and a target of 0.62 left it crowded enough that
 # global routing ran over the reserved capacity in their bands; 0.56 with routability-driven placement halved that.
 set place_density 0.56
+set place_seed 1
+# Share of the reduced routing capacity that the placer's swelling of cells in crowded places aims at.
+set place_routing_target 1.0
 set output_buffer BUFx4_ASAP7_75t_L
 set routing_adjustment 0.25
 set signal_layers M2-M7
@@ -154,11 +184,23 @@ set clock_wire_layer M5
 # An SRAM clock pin takes 25 fF, which the wrappers' ICGx1 drives with a 300 ps edge at SS.
 set sram_clock_gate ICGx4_ASAP7_75t_R
 set hold_buffer_limit 0.08
-set hold_margin 10
-set eco_hold_margin 10
+# The flow's hold at FF agrees with sign-off's within 1.2 ps on average between registers (run timer-1), so 5 ps of
+# margin covers the spread without the cells that 10 ps cost.
+set hold_margin 5
+set eco_hold_margin 5
 
 # The routed repair aims for 2% of the period in setup, since sign-off reads the ports against a mean that moves by a
 # few picoseconds from the flow's, and the last paths to close are egress outputs behind hold buffers from the tree
 # stage.
 set eco_setup_margin 20
+# Slew limit of the flow's own timing in ps, under Liberty's 320 ps at SS: sign-off's extraction read a repair buffer's
+# input 8 ps over the limit where the flow read it under (run spares-1).
+set flow_max_transition 300
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# VARIANT
+# A layout variant, such as another arrangement of the macro rows, is a file of settings read last, named by
+# LAYOUT_VARIANT; the plan's comparisons of arrangements name theirs.
+if {[info exists ::env(LAYOUT_VARIANT)] && $::env(LAYOUT_VARIANT) ne ""} {
+    source $::env(LAYOUT_VARIANT)
+}

@@ -213,7 +213,7 @@ foreach term [$block getBTerms] {
 verdict [expr {[llength $pin_faults] == 0}] "pins: $pin_count signal ports, [llength $pin_faults] faults [lrange $pin_faults 0 4]"
 
 # MACROS
-# Each macro takes its role by master and lane as the floorplan does, and its signal pins face the side that its
+# Each macro takes the place of the plan that names its wrapper, as the floorplan does, and its signal pins face the side that its
 # orientation gives: west for R0, east for MY.
 set plan {}
 foreach {role master reference_x orientation} $macro_plan {
@@ -239,8 +239,14 @@ foreach inst $macros {
 dict for {key names} $pool {
     lassign [split $key ,] lane master
     set roles [expr {[dict exists $plan $master] ? [dict get $plan $master] : {}}]
-    foreach name [lsort -dictionary $names] role $roles {
-        if {$name eq "" || $role eq ""} {
+    foreach name [lsort -dictionary $names] {
+        set role ""
+        foreach candidate $roles {
+            if {[string match "*.u_[lindex $candidate 0].*" $name]} {
+                set role $candidate
+            }
+        }
+        if {$role eq ""} {
             verdict 0 "macro $name of $master in lane $lane has no place in the plan"
             continue
         }

@@ -236,7 +236,10 @@ class Cones:
             elif SEQUENTIAL.match(base):
                 self.kind[name] = "known" if name in known else "register"
             if self.kind.get(name) in ("macro", "register"):
-                self.pins[name] = sorted(pin for pin in outputs.get(base, ()) if pin in connections)
+                # A register whose outputs drive nothing, such as a spare flop, reaches no capture cone.
+                pins = sorted(pin for pin in outputs.get(base, ()) if pin in connections)
+                if pins:
+                    self.pins[name] = pins
             elif name in known:
                 self.data[name] = connections.get("D", [""])[0]
             if base not in outputs:
