@@ -122,17 +122,21 @@ set row_min_width 6.0
 
 # SPARE CELLS
 # One cluster at each point of a grid with a pitch of at most 20 um, for metal-only changes: two NAND2, two NOR2, three
-# inverters, two buffers, an AOI21, an OAI21, an AO22 that with an inverter makes a 2:1 multiplexer, an AOI22, two flops
-# and a tie-low and a tie-high cell, 1.9 um2 a cluster. Regular threshold, like most of the function's cells.
+# inverters, two buffers, an AOI21, an OAI21, an AO22 that with an inverter makes a 2:1 multiplexer, an AOI22, two scan
+# flops and a tie-low and a tie-high cell. Regular threshold, like most of the function's cells. The flops are clocked
+# by a group clock, the clusters taking the four in turn, because sign-off's timer refuses a register without a clock;
+# a scan flop lets a metal-only change put a new register on a chain.
 set spare_prefix spare
 set spare_max_pitch 20.0
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_clock_nets {u_test_clocks.u_group_mux0.clk_out u_test_clocks.u_group_mux1.clk_out u_test_clocks.u_group_mux2.clk_out
+    u_test_clocks.u_group_mux3.clk_out}
 set spare_cells {
     NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
     INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R
     AOI21x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R AO22x1_ASAP7_75t_R AOI22x1_ASAP7_75t_R
-    DFFHQNx1_ASAP7_75t_R DFFHQNx1_ASAP7_75t_R
+    SDFHx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
 }
 
 # POWER GRID

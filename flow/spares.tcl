@@ -1,9 +1,9 @@
 # SPARE CELLS
 # Clusters of spare gates for metal-only changes after tape-out, one at each point of a grid over the die. They are
 # placed and fixed after the rows, taps and macros and before any of the function's cells, so that they take their
-# room from the white space that the outline leaves. Each cluster's inputs are tied to its own tie-low cell and its
-# outputs are left open; its tie-high cell is a spare too. The scan steps leave the spare flops out of the chains by
-# their name, and set_dont_touch keeps the repairs from sizing or removing any spare.
+# room from the white space that the outline leaves. Each cluster's inputs are tied to its own tie-low cell, but for the
+# flops' clocks, and its outputs are left open; its tie-high cell is a spare too. The scan steps leave the spare flops
+# out of the chains by their name, and set_dont_touch keeps the repairs from sizing or removing any spare.
 #
 # Each cluster sits in one row, at the free stretch nearest its grid point: the search walks the rows outward from
 # the point and, in each row, the sites outward from it, and takes the first stretch that overlaps no macro with its
@@ -17,7 +17,8 @@ proc spare_master {name} {
     return $master
 }
 
-# Boxes in database units that a cluster may not touch: placed instances (macros with their halos) and blockages.
+# Boxes in database units that a cluster may not touch: placed instances (macros with their halos, and the channel that
+# a macro's pin edge faces, which holds its clock gate and the hold buffers of its pins) and blockages.
 proc spare_obstacles {block} {
     set boxes {}
     foreach inst [$block getInsts] {
@@ -32,6 +33,14 @@ proc spare_obstacles {block} {
             set y0 [expr {$y0 - [$halo yMin]}]
             set x1 [expr {$x1 + [$halo xMax]}]
             set y1 [expr {$y1 + [$halo yMax]}]
+        }
+        if {[[$inst getMaster] isBlock]} {
+            set channel [expr {round($::macro_pin_channel * $::dbu)}]
+            if {[$inst getOrient] eq "MY"} {
+                set x1 [expr {[$box xMax] + $channel}]
+            } else {
+                set x0 [expr {[$box xMin] - $channel}]
+            }
         }
         lappend boxes [list $x0 $y0 $x1 $y1]
     }
@@ -73,7 +82,7 @@ proc spare_find_x {row boxes x width reach} {
 }
 
 proc place_spare_clusters {width height} {
-    global spare_prefix spare_max_pitch spare_cells spare_tie_low spare_tie_high dbu
+    global spare_prefix spare_max_pitch spare_cells spare_tie_low spare_tie_high spare_clock_nets dbu
     set block [ord::get_db_block]
     set columns [expr {int(ceil($width / $spare_max_pitch))}]
     set lines [expr {int(ceil($height / $spare_max_pitch))}]
@@ -87,6 +96,13 @@ proc place_spare_clusters {width height} {
     set reach [expr {round(min($pitch_x, $pitch_y) * $dbu)}]
     set rows [$block getRows]
     set boxes [spare_obstacles $block]
+    set clocks [lmap name $spare_clock_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "spares: no clock net $name"
+        }
+        set net
+    }]
     set count 0
     set area 0.0
     for {set line 0} {$line < $lines} {incr line} {
@@ -133,6 +149,8 @@ proc place_spare_clusters {width height} {
                     }
                     if {[$master getName] eq $spare_tie_low && [$mterm getIoType] eq "OUTPUT"} {
                         $iterm connect $low
+                    } elseif {[$mterm getIoType] eq "INPUT" && [$iterm isClocked]} {
+                        $iterm connect [lindex $clocks [expr {$count % [llength $clocks]}]]
                     } elseif {[$mterm getIoType] eq "INPUT"} {
                         $iterm connect $low
                     }

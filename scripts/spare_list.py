@@ -4,7 +4,8 @@
 Reads the DEF and the netlist of one layout, the scan chain list of the hand-off views and the flow's settings. Writes
 one line per spare cell (name, cell, x and y of its lower left corner in um, orientation) and fails, with status 1,
 unless every cluster holds the cells that the settings give, in the same place in both files, with each input tied
-to its cluster's tie-low net and each output open, outside every scan chain, on a grid no coarser than the limit.
+to its cluster's tie-low net but the flops' clocks, which must be on a clock net, and each output open, outside every
+scan chain, on a grid no coarser than the limit.
 """
 import argparse
 import math
@@ -129,6 +130,9 @@ def main():
                 if cell == tie_low and pin == "L":
                     if net != tie:
                         fail(f"{name} drives {net or 'nothing'}, not {tie}")
+                elif pin == "CLK":
+                    if not net or net == tie:
+                        fail(f"clock {name}/{pin} is on {net or 'nothing'}, not a clock net")
                 elif direction == "OUTPUT":
                     if net:
                         fail(f"output {name}/{pin} drives {net}")
