@@ -40,7 +40,7 @@ dict for {name result} $groups {
   lassign [$inst getLocation] x y
   set x [expr {$x + [$master getWidth] / 2}]
   set y [expr {$y + [$master getHeight] / 2}]
-  set branch [format "area_%d_%d" [expr {int($x / ($::scan_area_bin * $dbu))}] [expr {int($y / ($::scan_area_bin * $dbu))}]]
+  set branch ""
   set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
   if {$clock_driver ne "NULL" && [regexp {^ICG} [[[$clock_driver getInst] getMaster] getName]]} {
     set branch [[$clock_driver getInst] getName]
@@ -111,34 +111,71 @@ proc scan_serpentine {members} {
   return [lmap item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $item 2}]
 }
 
-# Flops behind one clock gate stay together, so that a chain passes from one gated branch of the tree to another as
-# seldom as it can: a scan path between branches sees their skew in shift and may need hold cells. Flops on no gate
-# are taken together by squares of the die. The branches are walked in a serpentine of their centres, each branch's
-# flops in a serpentine of their own, entered from the end nearer to the flop before.
+# A walk from flop to flop, each step to the nearest flop not yet taken, where a flop behind another clock gate counts
+# as scan_branch_penalty um farther: a scan path between gated branches sees their skew in shift and may need hold
+# cells, and a walk by gate alone doubled the chains' wire. Flops on no gate belong to no branch. The search looks
+# through squares of scan_area_bin um, ring by ring, until no nearer flop can remain.
 proc scan_walk {members} {
-  set branches [dict create]
+  set bin [expr {$::scan_area_bin * $::dbu}]
+  set penalty [expr {$::scan_branch_penalty * $::dbu}]
+  set squares [dict create]
+  set index 0
+  set start 0
   foreach member $members {
-    dict lappend branches [lindex $member 5] $member
+    lassign $member - - x y - branch
+    dict lappend squares "[expr {int($x / $bin)}],[expr {int($y / $bin)}]" $index
+    if {$y < [lindex $members $start 3] || ($y == [lindex $members $start 3] && $x < [lindex $members $start 2])} {
+      set start $index
+    }
+    incr index
   }
-  set centres {}
-  dict for {branch flops} $branches {
-    set x [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 2}]] / double([llength $flops])}]
-    set y [expr {[tcl::mathop::+ {*}[lmap flop $flops {lindex $flop 3}]] / double([llength $flops])}]
-    lappend centres [list $branch - $x $y]
-  }
-  set walk {}
-  foreach centre [scan_serpentine $centres] {
-    set piece [scan_serpentine [dict get $branches [lindex $centre 0]]]
-    if {[llength $walk] > 0} {
-      lassign [lindex $walk end] - - x y
-      set head [lindex $piece 0]
-      set tail [lindex $piece end]
-      if {abs([lindex $tail 2] - $x) + abs([lindex $tail 3] - $y) < abs([lindex $head 2] - $x) + abs([lindex $head 3] - $y)} {
-        set piece [lreverse $piece]
+  set taken [dict create $start 1]
+  set square "[expr {int([lindex $members $start 2] / $bin)}],[expr {int([lindex $members $start 3] / $bin)}]"
+  dict set squares $square [lsearch -all -inline -exact -not [dict get $squares $square] $start]
+  set walk [list [lindex $members $start]]
+  set current $start
+  while {[llength $walk] < [llength $members]} {
+    lassign [lindex $members $current] - - x y - branch
+    set column [expr {int($x / $bin)}]
+    set line [expr {int($y / $bin)}]
+    set best -1
+    set best_cost 0
+    for {set ring 0} {$best < 0 || ($ring - 1) * $bin <= $best_cost} {incr ring} {
+      for {set i [expr {$column - $ring}]} {$i <= $column + $ring} {incr i} {
+        for {set j [expr {$line - $ring}]} {$j <= $line + $ring} {incr j} {
+          if {max(abs($i - $column), abs($j - $line)) != $ring || ![dict exists $squares "$i,$j"]} {
+            continue
+          }
+          foreach other [dict get $squares "$i,$j"] {
+            lassign [lindex $members $other] - - other_x other_y - other_branch
+            set cost [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$other_branch ne $branch || $branch eq ""} {
+              set cost [expr {$cost + $penalty}]
+            }
+            if {$best < 0 || $cost < $best_cost} {
+              set best $other
+              set best_cost $cost
+            }
+          }
+        }
+      }
+      if {$ring > 4096} {
+        error "scan stitch: no flop left to walk to"
       }
     }
-    set walk [concat $walk $piece]
+    lassign [lindex $members $best] - - best_x best_y
+    set square "[expr {int($best_x / $bin)}],[expr {int($best_y / $bin)}]"
+    dict set squares $square [lsearch -all -inline -exact -not [dict get $squares $square] $best]
+    lappend walk [lindex $members $best]
+    set current $best
   }
+  set changes 0
+  foreach before [lrange $walk 0 end-1] after [lrange $walk 1 end] {
+    if {[lindex $before 5] ne [lindex $after 5] || [lindex $before 5] eq ""} {
+      incr changes
+    }
+  }
+  puts "scan stitch: group [lindex $walk 0 1] walked through [llength $walk] flops, $changes steps outside one gate's branch"
   return $walk
 }
 

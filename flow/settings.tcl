@@ -157,11 +157,14 @@ set grid_cut_pitch {M6 0.078 M8 0.114}
 set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # SCAN
-# Chains keep the flops behind one clock gate together, which took the hold cells on scan paths from 4,468 to 329
-# for twice the wire between flops (runs spares-1 and stitch-1); 0 walks each group by place alone.
+# Chains walk each group from flop to nearest flop, where a flop behind another clock gate counts as farther by the
+# penalty, so that they stay within one gate's branch where they can (scan_order_by_branch 1); 0 walks each group in
+# bands by place alone. Ordering by gate alone took the hold cells on scan paths from 4,468 to 331 but doubled the
+# chains' wire and crowded the global route (runs spares-1, stitch-1 and rows-14).
 set scan_order_by_branch 1
-# Side in um of the squares in which flops on no clock gate are walked together.
-set scan_area_bin 10.0
+set scan_branch_penalty 4.0
+# Side in um of the squares through which the walk searches.
+set scan_area_bin 5.0
 
 # PLACEMENT
 # Lane guides for the first placement: name pattern of each lane's units, and its band as shares of the height. The
