@@ -109,7 +109,7 @@ spare-check-broken: $(BUILD)/handoff/$(DESIGN).v $(BUILD)/final/final.def
 	sed -f tests/cases/spares_broken.sed $(BUILD)/handoff/$(DESIGN).v > $(BUILD)/spares_broken/$(DESIGN).v
 	! cmp -s $(BUILD)/handoff/$(DESIGN).v $(BUILD)/spares_broken/$(DESIGN).v
 	out=$$($(spare_list) --netlist $(BUILD)/spares_broken/$(DESIGN).v --out $(BUILD)/spares_broken/spares.csv 2>&1); \
-	status=$$?; printf '%s\n' "$$out"; test $$status -eq 1 && printf '%s\n' "$$out" | grep -q '^spare list: FAIL output'
+	status=$$?; printf '%s\n' "$$out"; test $$status -eq 1 && printf '%s\n' "$$out" | grep -q '^spare list: FAIL: output'
 
 # FLOW TIMER AGAINST SIGN-OFF
 # The final report's session times a layout, and the worst slack of each end is set beside sign-off's for the same
