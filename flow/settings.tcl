@@ -123,15 +123,15 @@ set row_min_width 6.0
 # SPARE CELLS
 # One cluster at each point of a grid with a pitch of at most 20 um, for metal-only changes: two NAND2, two NOR2, three
 # inverters, two buffers, an AOI21, an OAI21, an AO22 that with an inverter makes a 2:1 multiplexer, an AOI22, two scan
-# flops and a tie-low and a tie-high cell. Regular threshold, like most of the function's cells. The flops are clocked
-# by a group clock, the clusters taking the four in turn, because sign-off's timer refuses a register without a clock;
-# a scan flop lets a metal-only change put a new register on a chain.
+# flops and a tie-low and a tie-high cell. Regular threshold, like most of the function's cells. The flops take a
+# clock because sign-off's timer refuses a register without one, and they take the configuration packet's gated clock,
+# which pulses only when a configuration packet is taken: on the group clocks, 176 spare flops added 0.74 mW to the
+# triple-write workload (final-8). A scan flop lets a metal-only change put a new register on a chain.
 set spare_prefix spare
 set spare_max_pitch 20.0
 set spare_tie_low TIELOx1_ASAP7_75t_R
 set spare_tie_high TIEHIx1_ASAP7_75t_R
-set spare_clock_nets {u_test_clocks.u_group_mux0.clk_out u_test_clocks.u_group_mux1.clk_out u_test_clocks.u_group_mux2.clk_out
-    u_test_clocks.u_group_mux3.clk_out}
+set spare_clock_pins {u_config.u_packet.u_gate.u_icg/GCLK}
 set spare_cells {
     NAND2x1_ASAP7_75t_R NAND2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R NOR2x1_ASAP7_75t_R
     INVx1_ASAP7_75t_R INVx1_ASAP7_75t_R INVx2_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R

@@ -82,7 +82,7 @@ proc spare_find_x {row boxes x width reach} {
 }
 
 proc place_spare_clusters {width height} {
-    global spare_prefix spare_max_pitch spare_cells spare_tie_low spare_tie_high spare_clock_nets dbu
+    global spare_prefix spare_max_pitch spare_cells spare_tie_low spare_tie_high spare_clock_pins dbu
     set block [ord::get_db_block]
     set columns [expr {int(ceil($width / $spare_max_pitch))}]
     set lines [expr {int(ceil($height / $spare_max_pitch))}]
@@ -96,10 +96,12 @@ proc place_spare_clusters {width height} {
     set reach [expr {round(min($pitch_x, $pitch_y) * $dbu)}]
     set rows [$block getRows]
     set boxes [spare_obstacles $block]
-    set clocks [lmap name $spare_clock_nets {
-        set net [$block findNet $name]
+    set clocks [lmap pin $spare_clock_pins {
+        lassign [split $pin /] instance terminal
+        set inst [$block findInst $instance]
+        set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $terminal] getNet]}]
         if {$net eq "NULL"} {
-            error "spares: no clock net $name"
+            error "spares: no clock net at $pin"
         }
         set net
     }]
