@@ -1,9 +1,10 @@
 fmr design review
 =================
 
-Two reviews of the plan worked from the requirements and the plan alone, independently of its writing. Each worked
+Three reviews of the plan worked from the requirements and the plan alone, independently of its writing. Each worked
 concrete cases through the plan and reported each fault with its failing case. Findings 1 to 12 came from the first
-review of the plan, and findings 13 to 17 from the second, a review of the changes that followed. Every finding
+review of the plan, and findings 13 to 17 from the second, a review of the changes that followed. Findings 21 to 27
+came from the third, a review of the macro rows, spare cells and flow timing of release 1.2. Every finding
 changed the plan, and the interface document gives the resulting rules. Rows 18 to 20 were added when the range
 table went from 24 to 16 entries. They cover the change itself, a fault of the tracker's assertion that
 random-start runs showed, and a mutant that survives sign-off's mutant check.
@@ -205,6 +206,65 @@ that part of it has not run or has failed.
        cycle. Word 1 is also written for a retrying slot, which is neither expired nor queued.
      - Timing analysis of the gate's clock edge. No bench run can reach it
      - open: listed as the one survivor of sign-off's mutant check in signoff-4
+   * - 21
+     - The node-group SRAM moves into the south-west corner beside both descriptor SRAMs, which puts 8 mW of SRAM
+       load into one 50 um square of the bump lattice. The plan's own estimate then gives 2.95% of drop at 1.0 times
+       and 3.7% at 1.25 times, against 3%.
+     - high
+     - No change to the row: the drop of both loads is measured on the new layout. The worst point stays at lane 1's
+       descriptor SRAMs, not at the node-group SRAMs.
+     - ``make ir-loads`` on final-7
+     - passes: worst 2.52% (func, SS, VSS, 1.25 times) on final-7
+   * - 22
+     - The choice of row and the lane fences rest on single placements, and the seed moves the overflow by more than
+       the rows differ (one row gave 165 to 1,236 edges).
+     - medium
+     - The chosen row and the east-facing row were placed with three seeds each on the same flow, and the chosen
+       row without fences with two, and judged by their means.
+     - rows-13, rows-14 and rows-15 (``runs/rows.rst``)
+     - passes: chosen row 1,323 and 933 edges on average before and after repair, east-facing row 2,182 and 2,348;
+       without fences 1,237 and 1,029, but lane 0's tracker then lies in the north half, away from its register files
+   * - 23
+     - The spare cells add 163 um2 to a core sized at 52% for the function, so the placed design is 52.5% full.
+     - medium
+     - No change. The outline follows the function's netlist at 52%, and the spares take their room from its white
+       space (0.6% of the core). The plan says so.
+     - ``make floorplan-check`` (the netlist's share) and sign-off's goals on the outline
+     - partly: floorplan check passes on final-7; goals in the next whole sign-off
+   * - 24
+     - The spare checks and the test flow object to the spares: the tie-low output drives the tie net, and the 176
+       spare flops with a tied clock are registers without a clock for the timer. A flop without a scan input cannot
+       join a chain after a metal-only change.
+     - medium
+     - The spare check exempts the tie-low output. The spare flops are scan flops with data, scan input and enable
+       tied low, clocked by the configuration packet's gated clock (e1b7d34, fd373e6), because sign-off's timer
+       refused the tied clocks (its ``check_setup`` listed 176 unclocked register pins on final-7). The scan
+       simulation skips registers that drive nothing.
+     - ``make spare-check`` and its broken case; sign-off's constrained check
+     - partly: spare check passes on final-9; constrained in the next whole sign-off
+   * - 25
+     - A grid point that falls on a context register file moves its cluster into the 12 um channel that the file's
+       pins face, which holds its clock gate and pin buffers and is where the overflow lies.
+     - low
+     - The clusters keep out of the channels that macro pin edges face (e1b7d34).
+     - ``make spare-check`` (offset from the grid point at most one pitch)
+     - passes: spare check on final-9
+   * - 26
+     - The flow repairs hold at FF in func and shift only, not in capture, and its hold margin of 5 ps rests on a mean
+       agreement of 1.2 ps while single paths differ by up to 16 ps.
+     - medium
+     - No change to the flow. Sign-off's slack check judges capture at every corner, and the per-end comparison of
+       the two timers on the new layout bounds the difference.
+     - sign-off's slack check on final-7 (``signoff run --only``); ``make timer-compare`` on final-7
+     - passes: capture hold at FF +10.1 ps, as func and shift; register hold within 12.9 ps at most and 1.3 ps on
+       average
+   * - 27
+     - Statements still describe the old row: the monitor's corridor between lane 1's descriptor SRAMs and its
+       node-group SRAM, trackers that work with descriptor SRAMs, and the tables of final-6.
+     - low
+     - The sentences are corrected and the tables come from the new layout.
+     - reading of the plan
+     - passes
 
 The reviews found these points sound: the outline arithmetic (about 112 um by 157 um), the macro area (2,098 um2
 from the LEFs), the pin counts (432 west, 784 east), both latency counts (9 of 12 and 5 of 6 cycles), the stage 4 path

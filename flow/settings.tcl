@@ -125,8 +125,8 @@ set row_min_width 6.0
 # inverters, two buffers, an AOI21, an OAI21, an AO22 that with an inverter makes a 2:1 multiplexer, an AOI22, two scan
 # flops and a tie-low and a tie-high cell. Regular threshold, like most of the function's cells. The flops take a
 # clock because sign-off's timer refuses a register without one, and they take the configuration packet's gated clock,
-# which pulses only when a configuration packet is taken: on the group clocks, 176 spare flops added 0.74 mW to the
-# triple-write workload (final-8). A scan flop lets a metal-only change put a new register on a chain.
+# which pulses only when a configuration packet is taken: with them on the group clocks the triple-write workload
+# drew 45.40 mW (final-8), over the aim of 45.00. A scan flop lets a metal-only change put a new register on a chain.
 set spare_prefix spare
 set spare_max_pitch 20.0
 set spare_tie_low TIELOx1_ASAP7_75t_R

@@ -491,11 +491,219 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 0
      - SIGNOFF PASS, 29 passed, record 23 of 23; 4 h 28 min; used memory peak 19.5 GB; DEF and netlist sums equal
        to final-6 (``release-2.rst``)
+   * - timer-1
+     - 3d211da, flow of 372d348 and of f329e9d on final-6's database
+     - flow timer against signoff-7's tables
+     - 
+     - 
+     - 
+     - 
+     - 
+     - scan inputs in shift at FF 146 to 169 ps pessimistic before the fix, within 10 ps after (``timer-1.rst``)
+   * - rows-1
+     - working tree 15:20 (f329e9d with variants), release 1.1 rows
+     - global route
+     - -1.6
+     - 
+     - 
+     - 3,123 edges before repair, 3,541 after
+     - 
+     - HPWL 1,040,703 (``rows.rst``)
+   * - rows-2
+     - working tree 15:20, node group at the west end, context words facing east
+     - global route
+     - -0.2
+     - 
+     - 
+     - 245 and 133
+     - 
+     - HPWL 1,006,165
+   * - rows-3
+     - working tree 15:20, node group east of the descriptors
+     - global route
+     - +2.8
+     - 
+     - 
+     - 2,773 and 3,738
+     - 
+     - HPWL 1,080,379
+   * - rows-4
+     - working tree 15:31, rows-2 without lane fences, spare cells
+     - global route
+     - +12.2
+     - 
+     - 
+     - 913 and 590
+     - 
+     - HPWL 967,149
+   * - rows-5
+     - working tree 15:33, rows-2 with the context words moved east
+     - global route
+     - +12.6
+     - 
+     - 
+     - 704 and 714
+     - 
+     - 
+   * - rows-6
+     - working tree 15:42, context words at the east end facing west
+     - global route
+     - +10.7
+     - 
+     - 
+     - 446 and 285
+     - 
+     - 
+   * - rows-7
+     - working tree 15:42 and 15:55, context words facing west, seeds 1 to 3
+     - global route
+     - +8.3, +13.5, +0.6
+     - 
+     - 
+     - 165 and 55, 1,236 and 1,154, 789 and 442
+     - 
+     - 
+   * - rows-8
+     - working tree 15:46, rows-7 with a 3 um soft blockage at the context words' pins
+     - global route
+     - +10.9
+     - 
+     - 
+     - 2,241 and 1,517
+     - 
+     - 
+   * - rows-9
+     - working tree 15:46, rows-7 with a 6 um soft blockage
+     - global route
+     - +5.1
+     - 
+     - 
+     - 1,260 and 1,320
+     - 
+     - 
+   * - rows-10
+     - working tree 16:05 and 16:14, context word 1 first (the chosen row), seeds 1 and 2
+     - global route
+     - +0.3, +11.2
+     - 
+     - 
+     - 304 and 191, 650 and 363
+     - 
+     - 
+   * - rows-11
+     - working tree 16:05, rows-10 with the placer aiming at 90% of the reduced capacity, seeds 1 and 2
+     - global route
+     - -0.4, +8.0
+     - 
+     - 
+     - 435 and 396, 623 and 541
+     - 
+     - 
+   * - rows-12
+     - working tree 16:14, rows-10 with lane bands of 38%, seeds 1 and 2
+     - global route
+     - +11.0, +3.8
+     - 
+     - 
+     - 751 and 340, 1,386 and 1,161
+     - 
+     - 
+   * - spares-1
+     - working tree 15:29, rows-2 with the spare cells
+     - final, then ``signoff run --only`` size, placement, structure, equiv, slack, electrical
+     - +20.65
+     - 0
+     - +12.69
+     - 226 and 184
+     - 0
+     - 7,488 hold buffers (3.01%); electrical failed on one slew of 0.328 ns against 0.32
+   * - stitch-1
+     - working tree 15:52, rows-7 with chains by clock gate and 5 ps of hold margin
+     - final
+     - +20.99
+     - 0
+     - +11.83
+     - 2,247 and 1,259
+     - 0
+     - 4,896 hold buffers (2.22%), 329 on scan paths; 1,178,329 um of wire
+   * - rows-13
+     - worktree of e1b7d34, chosen row without lane fences, seeds 1 and 2
+     - global route
+     - +13.1, +9.4
+     - 
+     - 
+     - 1,265 and 1,027, 1,209 and 1,030
+     - 
+     - lane 0's tracker leaves its register files (``rows.rst``)
+   * - rows-14
+     - worktree of e1b7d34, chosen row, chains by clock gate, seeds 1 to 3
+     - global route
+     - +10.3, +8.7, +7.4
+     - 
+     - 
+     - 2,086 and 1,571, 889 and 590, 995 and 639
+     - 
+     - 
+   * - rows-15
+     - worktree of e1b7d34, register files facing east, seeds 1 to 3
+     - global route
+     - +3.3, +11.8, +10.3
+     - 
+     - 
+     - 1,288 and 1,170, 2,111 and 2,715, 3,146 and 3,160
+     - 
+     - 
+   * - rows-16
+     - worktree of e1b7d34 with the chain walk of bae145a, seeds 2 and 3
+     - global route
+     - +10.6, +11.1
+     - 
+     - 
+     - 477 and 281, 529 and 345
+     - 
+     - 
+   * - final-7
+     - 146eb2a
+     - final, project checks, ``signoff run --only`` of 16 checks (partial-7)
+     - +30.3 (sign-off, func SS)
+     - 0
+     - +10.1 (sign-off, FF)
+     - 345 and 261
+     - 0
+     - 16 passed; 4,066 hold buffers (1.79%); 44.66 mW; 1,178,017 um (``final-8.rst``)
+   * - final-8
+     - bae145a
+     - final, project checks (checks-8), ``signoff run --only`` of 16 checks (partial-8)
+     - +27.1 (sign-off, func SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 293 and 197
+     - 0
+     - 16 passed; 4,463 hold buffers (1.93%); 45.40 mW, over the aim; 1,163,510 um
+   * - ci-12
+     - 03667d3, clean clone, empty HOME
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (exit 0) in 1,048 s
+   * - final-9
+     - fd373e6
+     - final, project checks (checks-9), ``signoff run --only`` of 16 checks (partial-9)
+     - +27.4 (sign-off, func SS)
+     - 0
+     - +11.9 (sign-off, FF)
+     - 1,055 and 740
+     - 0
+     - 15 of 16 passed, electrical failed on six slews; 4,647 hold buffers (1.99%); 44.67 mW; 1,156,497 um (``final-8.rst``)
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``final-4.rst``,
 ``signoff-4.rst``, ``release-1.rst``, ``power-1.rst``, ``final-5.rst`` (with the floorplan trials exp-guides-1 to -7),
 ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``wire-1.rst``, ``nofence-1.rst``,
-``congestion-1.rst``, ``release-2.rst``.
+``congestion-1.rst``, ``release-2.rst``, ``timer-1.rst``, ``rows.rst`` (rows-1 to rows-16, spares-1 and stitch-1), ``final-8.rst`` (final-7 to final-9).
 The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
-final-6 (placement by unit, routed layout, global-route congestion) are in ``images/``, with final-5's congestion map and
-nofence-1's placement by unit.
+final-6 and final-9 (placement by unit, routed layout, global-route congestion), final-8's placement and congestion are in ``images/``, with final-5's
+congestion map, nofence-1's placement by unit and the placement and congestion of rows-1, rows-2, rows-3, rows-7 and
+rows-10.

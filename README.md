@@ -8,38 +8,30 @@ about 102,000 cells, with scan in 16 chains on four staggered shift clocks.
 
 <img src="doc/images/fmr_layout.png" width="420" alt="placed cells of fmr by unit">
 
-The placed cells of run final-6 by unit, without wires (`make run-pictures LAYOUT_RUN=final-6`, committed at ed51324;
-signoff-7 at 0224e12 and release-2 at f30ef54 rebuilt the same layout with the same DEF sum, so the picture is current): lane 0's tracker in
-the south band along its macro row, lane 1's in the north band along its own, the crossbar at the east edge between
-them and replica steering west of it, with the monitor keep-out at 40% of the width and 60% of the height. The routed
-layout and the global-route congestion of the same run are in `runs/images/`.
+The placed cells of run final-9 by unit, without wires (`make run-pictures LAYOUT_RUN=final-9` at fd373e6): the
+node-group SRAM at the west end of each macro row and the context register files at the east, lane 0's tracker in the
+south band between them, lane 1's in the north band, the crossbar at the east edge between the lanes and replica
+steering west of it, with the monitor keep-out at 40% of the width and 60% of the height. The routed layout and the
+global-route congestion of the same run are in `runs/images/`.
 
-**Status: release 1.1 is commit f30ef54, signed off (run release-2); release 1.0 is commit 4000a85, signed off (run release-1).**
-Run release-1 cloned 4000a85 into an empty build folder and ran the whole flow and sign-off, which printed
-`SIGNOFF PASS fmr: 30 passed; not applicable: frozen, antenna, levels, faults`; `doc/release.rst` is its release
-note. Release 1.1 gates the register clocks to cut power. Its layout is final-6 (RTL at 4e5e64b, where the gated
-banks became packed arrays because sign-off's RTL reader could not map them as unpacked arrays with one write clock
-per element; `runs/final-6.rst`). Run signoff-7 rebuilt final-6 at 0224e12 into an empty build folder, with the same
-DEF and netlist sums, and its whole sign-off with `--record` printed
-`SIGNOFF PASS fmr: 29 passed; not applicable: frozen, antenna, levels, faults, record`, at 45.00 mW (24.9% below
-release 1.0); the project checks that followed passed (`runs/signoff-7.rst`). Its figures are in
-`runs/signoff.csv`. Run release-2 cloned f30ef54 into an empty build folder with an empty HOME and ran
-`make signoff THREADS=8 SIGNOFF_ARGS=--release`: `SIGNOFF PASS fmr: 29 passed; not applicable: lock, frozen,
-antenna, levels, faults` (lock: no copy of the locked files beside the clone), record 23 of 23 against signoff-7,
-the same DEF and netlist sums as final-6, project checks passed, 4 h 28 min, used memory peak 19.5 GB of 47
-(`runs/release-2.rst`). The release note's 1.1 section in `doc/release.rst` gives the power split before and after.
+**Status: release 1.1 is commit f30ef54, signed off (run release-2); release 1.0 is commit 4000a85 (release-1).
+Release 1.2, the next layout of the same function, is in progress: its layout final-9 (fd373e6) passes the project
+checks and 15 of the 16 checks of the partial sign-off partial-9, failing electrical on six slews; the fix, the whole
+recorded sign-off and the release run are still to come.**
 
-Closed in release 1.0: the 16-entry RTL and its re-freeze, the outline goals, timing in every mode and corner, clocks
-at the port registers, IR of both loads at 1.25 times, DRC, LVS and routing, scan, hold buffers, SLVT share, the
-hand-off views with their read-back check, the release from a clean checkout, and the Murphi models (`make model`,
-run model-1 at 22af78f).
-
-Closed in the release 1.1 work, on final-6 in signoff-7 at 0224e12 unless named: the whole recorded sign-off
-(SIGNOFF PASS), the power aim (45.00 mW against at most 47.9), the light-load figure (11.155 mW, power-3), every
-target of release 1.0 kept, and the review findings on release memory (`SIGNOFF_JOBS=2`, signoff-7 peak 18.2 GB),
-Liberty per corner, monitor access, IR unknown bits, functional paths in the excerpt, the GDS comparison (run base-1)
-and the unknown captured bits, and the release from a clean checkout (release-2, peak 19.5 GB). Open: the review's
-floorplan finding in its strict form (see Open).
+- Release 1.0 (`doc/release.rst`): run release-1 printed `SIGNOFF PASS fmr: 30 passed`.
+- Release 1.1 gates the register clocks for power. Its layout is final-6 (RTL at 4e5e64b). signoff-7 printed
+  `SIGNOFF PASS fmr: 29 passed` with `--record` at 45.00 mW (`runs/signoff-7.rst`, `runs/signoff.csv`), and
+  release-2 from a clean clone of f30ef54 printed `SIGNOFF PASS fmr: 29 passed` with the record check 23 of 23, in
+  4 h 28 min at a memory peak of 19.5 GB (`runs/release-2.rst`).
+- Release 1.2 answers the review of 1.1: macro rows chosen from the wires between units and macros and judged at
+  global route (`runs/rows.rst`), the flow timed with sign-off's clock references (runs timer-1 and final-8), 88
+  clusters of spare cells for metal-only changes, and the plan and README cleaned of run history. Its layout is
+  final-9 (`runs/final-8.rst`, final-7 to final-9). `signoff run --only` on final-9 (partial-9, out of tree) passed
+  size, placement, structure, grid, lvs, equiv, macros, power, ir, parasitics, slack, corners, routing, drc and
+  gatesim, and failed electrical: six repair-buffer inputs on one net at up to 0.337 ns of slew against 0.32 ns,
+  which the flow reads at 145 ps. Not run there were the constraint audits (clocks, sdc, constrained, exceptions),
+  the function checks, rtl, crossings, rebuilt, goals and record. final-8 passed all 16 but drew 45.40 mW.
 
 ## RTL freeze
 
@@ -57,32 +49,35 @@ change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Each figure names its run (see `runs/runs.rst`). release-1 is the release run of 1.0 at 4000a85 from a clean checkout,
-with the whole sign-off and the project checks. The release 1.1 column gives signoff-7, the whole recorded sign-off
-of final-6 at 0224e12 with the project checks after it, unless a row names another run: power-3 is the light-load
-power check on the same layout at 0224e12, power-1 the power of release 1.0 rebuilt at f180f1c. The release run of
-1.1, release-2 at f30ef54, gave the same sign-off figures as signoff-7 (its record check passed, 23 of 23).
+Each figure names its run (see `runs/runs.rst`). The release 1.1 column gives signoff-7, the whole recorded sign-off of
+final-6 at 0224e12, unless a row names another run; release-2 at f30ef54 gave the same figures. The release 1.2
+column gives final-9 at fd373e6: the flow's own figures, the project checks (checks-9) and the partial sign-off
+partial-9, unless a row names another run. Figures of the release 1.2 column wait for the whole sign-off where they
+say so. Release 1.0's figures are in `doc/release.rst`.
 
-| target | specification | release 1.0 (release-1) | release 1.1 (signoff-7 on final-6; release-2 at f30ef54 equal) |
+| target | specification | release 1.1 (signoff-7, final-6) | release 1.2 (final-9 at fd373e6) |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture | met everywhere: worst +20.2 ps (func, SS) | met everywhere: worst +5.4 ps (func, SS, a scan input); worst functional end +22.0 ps; shift +838 ps, capture +783 ps |
-| Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +13.5 ps at FF | worst +9.6 ps at FF |
-| Power, triple-write workload, func, TT | release 1.1 aim: at most 47.9 mW, 20% below 1.0 | 59.88 mW (power-1) | 45.00 mW, 24.9% below |
-| Power, light load (latency run) | given beside the aim | 30.32 mW (power-1) | 11.155 mW, 63% below (power-3) |
-| Port budgets, uncertainty, derates | as specified, every mode | sdc, constrained, exceptions pass | sdc 30, constrained 26, exceptions pass |
-| Clocks at the port registers | within 5% of the period of their mean | within 11.5 ps (limit 50) | within 24.9 ps (limit 50); clock slew at most 26.2 ps |
-| Read throughput, write copies | 2.0 requests, 4.0 copies per cycle | 2.000, 4.000 | 2.000, 4.000 (bench 16 of 16) |
-| Latencies | at most 12 and 6 cycles | 10 and 6 | 10 and 6 |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 99.59%, 98.08%; 29 of 30 | 99.81%, 98.48%; 30 of 30, control 16 of 20 |
-| Cells at synthesis | sign-off allows 1.5 times the locked 100,000 | 101,845, 15,071.7 um2 | 101,690, 15,184.9 um2 (synthesis of signoff-7's build; sign-off counts 101,680) |
-| Outline | ratio 1.39 to 1.41, at most 31,961 um2 | 149.688 x 209.520 um (31,363 um2) | 150.336 x 210.600 um (31,661 um2, 1.4009) |
-| Keep-out and monitor access | 25 um square, 2 um halo, no cells or M1 to M4 | M1 to M4 kept free; no way out above | also no M8, M9 over the square, a well free of M5 to M7 and a corridor on M7 to the north edge; `make floorplan-check` passes and fails on its broken case |
-| Pins and layers | as specified | pass | pass (`make floorplan-check`) |
-| Scan | 16 chains within 5%, lockup latches | 903 and 904 flops, 9 latches | 16 chains of 903 and 904 flops, 9 latches |
-| Hold-fix buffers | under 8% of cell area | 1.57% | 2.66% (6,135 buffers) |
-| IR drop, both loads | 3% per rail at 1.25 times | 2.32% func, 0.81% shift | 2.51% func, 1.01% shift; sign-off's ir 1.12% at 1.0 times |
-| DRC, LVS, equivalence | as specified | pass | pass; routing 0 opens, 0 shorts, 0 violations |
-| Hand-off views | built and read back | pass | rebuilt 9 of 9; `make handoff-check` passes every corner and mode, worst 2.65 ps apart (limit 10), and fails on its broken views |
+| Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture; 1.2 aim at least +20 ps | worst +5.4 ps (func, a scan input); worst functional end +22.0 ps; shift +838, capture +783 ps | worst +27.4 ps (func, a read-back register of lane 0's tracker from `cpl0_tready`); worst scan port path +184.2 ps; shift +806.9, capture +721.9 ps (partial-9) |
+| Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +9.6 ps | worst +11.9 ps in every mode (partial-9) |
+| Hold-fix buffers | under 8% of cell area; 1.2 aim 1.57% | 6,135, 2.66% | 4,647, 1.99% (checks-9; best 1.79% in final-7): aim missed, paths named in `signoff/pending` |
+| Global route over the reduced capacity | 1.2 aim: no edge, before and after repair | 2,845 and 3,683 edges | 1,055 and 740 edges, all with free tracks (best 293 and 197 in final-8): aim missed (`runs/rows.rst`) |
+| Routed wire | 1.2 aim at most 1,091,000 um | 1,212,394 um | 1,156,497 um, 4.6% below 1.1: aim missed |
+| Power, triple-write workload, func, TT | at most 45.00 mW (1.2) | 45.00 mW | 44.67 mW (partial-9; final-8 45.40 mW with the spare flops on the group clocks) |
+| Power, light load (latency run) | given beside the aim | 11.155 mW (power-3) | not yet run on final-8 |
+| Spare cells | grid of at most 25 um, about 1% of cell area | none | 88 clusters of 17 cells on 18.8 x 19.2 um, 1,496 cells, 175.8 um2 (1.1%); `make spare-check` passes and fails on its broken case |
+| Port budgets, uncertainty, derates | as specified, every mode | sdc 30, constrained 26, exceptions pass | in the whole sign-off to come |
+| Clocks at the port registers | within 5% of the period of their mean | within 24.9 ps (limit 50) | in the whole sign-off to come |
+| Read throughput, write copies, latencies | 2.0 requests, 4.0 copies per cycle; 12 and 6 cycles | 2.000, 4.000; 10 and 6 | RTL unchanged; bench in the whole sign-off to come |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.81%, 98.48%; 30 of 30, control 16 of 20 | RTL and bench unchanged; the four control survivors stay listed |
+| Cells at synthesis | 1.5 times the locked 100,000 | 101,690 | 101,690 (same synthesis); size passes (partial-9) |
+| Outline | ratio 1.39 to 1.41, at most 31,961 um2, 52% | 150.336 x 210.600 um | the same outline; the netlist fills 52%, the spares 0.6% more (floorplan check, checks-9) |
+| Keep-out and monitor access | 25 um square, 2 um halo | pass | pass (`make floorplan-check`, checks-9) |
+| Pins and layers | as specified | pass | pass (checks-9) |
+| Scan | 16 chains within 5%, lockup latches | 903 and 904 flops, 9 latches | 903 and 904 flops, 9 latches; shift simulation passes (checks-9) |
+| IR drop, both loads | 3% per rail at 1.25 times | 2.51% func, 1.01% shift | 2.51% func, 1.01% shift at SS, 1.25 times (checks-9); sign-off's ir 1.20% at 1.0 times (partial-9) |
+| SLVT share | at most 25% | 0% | 0% (checks-9) |
+| DRC, LVS, equivalence, gatesim, four-state reset | as specified | pass | DRC, LVS, equiv, gatesim pass (partial-9); four-state reset run passes on the final netlist (checks-9); electrical fails on six slews (partial-9), open |
+| Hand-off views | built and read back | rebuilt 9 of 9; read-back within 2.65 ps | read-back check passes (checks-9); views of final-9 committed |
 
 ## Using it
 
@@ -96,6 +91,8 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 | `make synth`, `make place`, `make final` | the flow stage by stage into `build/fmr/`; a stage is redone when its inputs' content changes |
 | `make signoff` | the flow to GDS, the bump feed points, the hand-off views, the whole sign-off (two tools at a time by default, `SIGNOFF_JOBS=2`, with the machine's peak memory printed; `SIGNOFF_ARGS=--release` for a release), and `make project-checks` |
 | `make project-checks` | the project's own checks, each also on its broken input: floorplan, hold-buffer share, scan chains and shift simulation from the chain and group files, four-state reset run on the RTL and the netlists, IR of both loads at 1.0 and 1.25 times, SLVT share, read-back of the hand-off views |
+| `make global-route LAYOUT_VARIANT=flow/variants/NAME.tcl` | a layout variant through global route and its repair, for comparing arrangements; `make macro-wires` counts the wires between macros and units |
+| `make spare-check`, `make timer-compare LAYOUT_RUN=name` | the spare-cell list and its check; the flow's slack of every end beside sign-off's |
 | `make handoff` | the hand-off views of the routed block into `build/fmr/handoff/` (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode, chain and group files); `make handoff-views` copies the text views into `views/` |
 | `make ir-loads` | the static drop of the functional peak and the shift load at TT and SS, with maps and the shift schedule |
 | `make run-pictures LAYOUT_RUN=name`, `make floorplan-table LAYOUT_RUN=name`, `make unit-sizes`, `make wire-classes` | the pictures and the plan's tables of a layout run; routed wire by net class |
@@ -120,21 +117,24 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 ## Open
 
-Release 1.1 is released (f30ef54, run release-2). What stands open, each item with a pointer to its record (the
-floorplan finding is also in `signoff/pending`):
+Release 1.1 is released (f30ef54, run release-2). Release 1.2 is in progress; what stands open, each with a pointer to
+its record (the aims also in `signoff/pending`):
 
-- The global route of final-6 runs over the reduced capacity on 2,845 GCell edges before repair, all with free tracks,
-  and detailed routing is clean, so the strict form of the review's floorplan finding is not met (`gr-reduced`). The
-  lane fences cause most of it, and 81% lies at the node-group SRAMs (`runs/nofence-1.rst`, `runs/congestion-1.rst`).
-- final-6 has 22.6% more routed wire than release 1.0, mostly in logic nets and since final-5. Whether the lane guides
-  or the gates' enables lengthen those nets has not been separated (`runs/wire-1.rst`).
-- The flow's timer reads the scan inputs of gated chain heads against a clock reference early in shift at FF and pads
-  them with hold buffers that sign-off does not need (6,135, 2.66% of cell area). They also set the worst func setup
-  end at SS (+5.4 ps, a scan input). `runs/final-5.rst` gives the paths.
-- Mutants, listed and unchanged: signoff-7's four control survivors, `rtl/fmr_egress_xbar.sv` lines 328 and 338 (three
-  copy-selection terms) and `rtl/fmr_tracker.sv` line 382 (a write-select bit held at 1), and signoff-4's context-regfile
-  clock mutant. Their tests come with the next change of function, since the bench is locked until then (`runs/signoff-7.rst`).
-- From release 1.0: the cell count is about twice the planned 50,000, and sign-off's size check passes against the
-  locked 100,000 (`doc/release.rst`, known limits of release 1.0).
-- CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-11 on e8e5230 in 1,095 s (`runs/runs.rst`).
+- Electrical on final-9: six repair-buffer inputs on one net at up to 0.337 ns of slew against 0.32 ns at SS, which
+  the flow reads at 145 ps; to be fixed in the routed repair and checked (`runs/final-8.rst`).
+- The whole recorded sign-off of the release 1.2 layout, with its constraint audits, and the release run from a clean
+  clone with the locked files beside it, have not run yet.
+- Global route over the reduced capacity: 1,055 and 740 edges in final-9 (best 293 and 197 in final-8), at the context
+  register files' pin edges and in the trackers' bands; sixteen arrangements and settings tried (`runs/rows.rst`).
+- Routed wire 1,156,497 um against the aim of 1,091,000, and hold buffers at 1.99% of cell area against 1.57%, with
+  the paths that need them named in `signoff/pending` (`runs/final-8.rst`).
+- The flow's timer reads output paths 45 ps more pessimistic than sign-off in setup and 17 to 20 ps in hold, so
+  outputs take repair that sign-off does not need; the cause is not traced (`runs/final-8.rst`, `runs/timer-1.rst`).
+- The plan's shift schedule, IR budget and power figures are still those of final-6.
+- Mutants, listed and unchanged: signoff-7's four control survivors, `rtl/fmr_egress_xbar.sv` lines 328 and 338 and
+  `rtl/fmr_tracker.sv` line 382, and signoff-4's context-regfile clock mutant. Their tests come with the next change
+  of function, since the bench is locked until then (`runs/signoff-7.rst`).
+- From release 1.0: the cell count is about twice the planned 50,000; sign-off's size check passes against the locked
+  100,000 (`doc/release.rst`).
+- CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-12 on 03667d3 in 1,048 s (`runs/runs.rst`).
 - No run is going on at the end of this session.
