@@ -698,6 +698,15 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 1,055 and 740
      - 0
      - 15 of 16 passed, electrical failed on six slews; 4,647 hold buffers (1.99%); 44.67 mW; 1,156,497 um (``final-8.rst``)
+   * - ci-13
+     - 7e7bf73, clean clone, empty HOME
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (exit 0) in 1,173 s
 
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``final-4.rst``,
 ``signoff-4.rst``, ``release-1.rst``, ``power-1.rst``, ``final-5.rst`` (with the floorplan trials exp-guides-1 to -7),

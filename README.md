@@ -136,5 +136,5 @@ its record (the aims also in `signoff/pending`):
   of function, since the bench is locked until then (`runs/signoff-7.rst`).
 - From release 1.0: the cell count is about twice the planned 50,000; sign-off's size check passes against the locked
   100,000 (`doc/release.rst`).
-- CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-12 on 03667d3 in 1,048 s (`runs/runs.rst`).
+- CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-13 on 7e7bf73 in 1,173 s (`runs/runs.rst`).
 - No run is going on at the end of this session.
