@@ -31,7 +31,16 @@ recorded sign-off and the release run are still to come.**
   size, placement, structure, grid, lvs, equiv, macros, power, ir, parasitics, slack, corners, routing, drc and
   gatesim, and failed electrical: six repair-buffer inputs on one net at up to 0.337 ns of slew against 0.32 ns,
   which the flow reads at 145 ps. Not run there were the constraint audits (clocks, sdc, constrained, exceptions),
-  the function checks, rtl, crossings, rebuilt, goals and record. final-8 passed all 16 but drew 45.40 mW.
+  the function checks, rtl, crossings, rebuilt, goals and record. final-8 (bae145a) passed all 16 (partial-8) but
+  drew 45.40 mW. Commits after fd373e6 change documents, views and one comment in the flow settings, so the next
+  build redoes the layout from the floorplan with the same inputs otherwise.
+
+Closed in the release 1.2 work, each on final-9 at fd373e6 unless named: the macro rows chosen from the wires and
+judged at global route (rows-1 to rows-16), the flow's hold repair timed with sign-off's references (timer-1 on
+final-6; final-8 at bae145a), spare cells in netlist, layout and views with their check (checks-9, partial-9 size,
+lvs, equiv, drc and gatesim), setup of at least +20 ps at SS (+27.4 ps, partial-9), hold in every mode, power at most
+45.00 mW (44.67 mW, partial-9), IR of both loads, DRC, LVS, equivalence and the four-state reset run, the plan and
+README findings, and CI (ci-13 at 7e7bf73). Open: see Open below.
 
 ## RTL freeze
 
@@ -59,11 +68,11 @@ say so. Release 1.0's figures are in `doc/release.rst`.
 |---|---|---|---|
 | Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture; 1.2 aim at least +20 ps | worst +5.4 ps (func, a scan input); worst functional end +22.0 ps; shift +838, capture +783 ps | worst +27.4 ps (func, a read-back register of lane 0's tracker from `cpl0_tready`); worst scan port path +184.2 ps; shift +806.9, capture +721.9 ps (partial-9) |
 | Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +9.6 ps | worst +11.9 ps in every mode (partial-9) |
-| Hold-fix buffers | under 8% of cell area; 1.2 aim 1.57% | 6,135, 2.66% | 4,647, 1.99% (checks-9; best 1.79% in final-7): aim missed, paths named in `signoff/pending` |
-| Global route over the reduced capacity | 1.2 aim: no edge, before and after repair | 2,845 and 3,683 edges | 1,055 and 740 edges, all with free tracks (best 293 and 197 in final-8): aim missed (`runs/rows.rst`) |
+| Hold-fix buffers | under 8% of cell area; 1.2 aim 1.57% | 6,135, 2.66% | 4,647, 1.99% (checks-9; best 1.79% in final-7 at 146eb2a): aim missed, paths named in `signoff/pending` |
+| Global route over the reduced capacity | 1.2 aim: no edge, before and after repair | 2,845 and 3,683 edges | 1,055 and 740 edges, all with free tracks (best 293 and 197 in final-8 at bae145a): aim missed (`runs/rows.rst`) |
 | Routed wire | 1.2 aim at most 1,091,000 um | 1,212,394 um | 1,156,497 um, 4.6% below 1.1: aim missed |
-| Power, triple-write workload, func, TT | at most 45.00 mW (1.2) | 45.00 mW | 44.67 mW (partial-9; final-8 45.40 mW with the spare flops on the group clocks) |
-| Power, light load (latency run) | given beside the aim | 11.155 mW (power-3) | not yet run on final-8 |
+| Power, triple-write workload, func, TT | at most 45.00 mW (1.2) | 45.00 mW | 44.67 mW (partial-9; final-8 at bae145a drew 45.40 mW with the spare flops on the group clocks) |
+| Power, light load (latency run) | given beside the aim | 11.155 mW (power-3) | not yet run on final-9 |
 | Spare cells | grid of at most 25 um, about 1% of cell area | none | 88 clusters of 17 cells on 18.8 x 19.2 um, 1,496 cells, 175.8 um2 (1.1%); `make spare-check` passes and fails on its broken case |
 | Port budgets, uncertainty, derates | as specified, every mode | sdc 30, constrained 26, exceptions pass | in the whole sign-off to come |
 | Clocks at the port registers | within 5% of the period of their mean | within 24.9 ps (limit 50) | in the whole sign-off to come |
