@@ -78,7 +78,10 @@
       "+test=ordering",
       "+test=reset +verilator+rand+reset+2",
       "+test=test_reset",
-      "+test=slots"
+      "+test=slots",
+      "+test=completion_order",
+      "+test=stale_ack",
+      "+test=reissue_starve"
     ]
   },
   "spec": "doc/interface.rst",

@@ -10,6 +10,14 @@ module fmr_tb;
   localparam int COMPLETION_LIMIT = 6;
   localparam int MAX_OUTSTANDING = 128;
   localparam int ERROR_PRINT_LIMIT = 40;
+  localparam int REISSUE_LIMIT = 12;
+
+  // Acks of copies sent before a reset may return up to three epochs of the largest E after them,
+  // so request tready stays low this long after rst_n rises.
+  localparam int QUIET_CYCLES = 3 * MAXIMUM_EPOCH;
+
+  // Ack bit that the design ignores, set by the bench on acks of copies sent before a reset
+  localparam int OLD_ACK_BIT = 63;
 
   // An ack that reaches the port this many cycles before the earliest expiry
   // still counts as matched for sure; later ones may lose the race with the sweep.
@@ -103,9 +111,13 @@ module fmr_tb;
   int errors;
   longint now;
 
+  // Each kind of error has its own print limit, so that a run of one kind hides no other.
+  int error_lines;
+
   task automatic fail(string message);
     errors++;
-    if (errors <= ERROR_PRINT_LIMIT) begin
+    error_lines++;
+    if (error_lines <= ERROR_PRINT_LIMIT) begin
       $display("ERROR cycle %0d: %s", now, message);
     end
   endtask
@@ -313,6 +325,9 @@ module fmr_tb;
     int reissues;
     bit discarded;
     int completed_status;                   // status seen at the completion port
+    longint completed_edge;
+    longint old_ack_edge;                   // edge of an ack of a copy sent before the reset
+    logic [2:0][31:0] copy_edge;            // edge that took each replica's first copy, 0 before
   } request_t;
 
   request_t requests [MAX_REQUESTS];
@@ -402,6 +417,28 @@ module fmr_tb;
   longint quiet_end_edge;
   bit request_ready_rose;
   longint request_ready_first;
+  bit quiet_check;
+  longint quiet_broken_release;
+
+  // COMPLETION AND EXPIRY ORDER
+  typedef struct {
+    int lane;
+    int id;
+    longint armed;                          // arming of the attempt that expired
+    longint served;                         // reissued copy or timeout completion valid
+  } expiry_t;
+
+  bit order_check;
+  int order_errors;
+  int ready_order [2][$];
+  expiry_t expiry_log [$];
+
+  // COPIES SENT BEFORE A RESET
+  bit copy_log_on;
+  bit old_ack_hook;
+  longint pre_reset_copies [int];
+  int old_acks_sent;
+  int old_acks_taken;
 
   // DIRECTED CASE RECORDS
   logic [255:0] case_memory [0:4095];
@@ -500,6 +537,76 @@ module fmr_tb;
       data[63:62] = 2'd0;
       schedule_ack(int'(item.data[63:62]), now + item.due, data);
     end
+  endtask
+
+  // ORDER CHECKS
+  task automatic fail_order(string message);
+    order_errors++;
+    errors++;
+    if (order_errors <= 5) begin
+      $display("ERROR cycle %0d: %s", now, message);
+    end
+  endtask
+
+  // A completion that leaves while one of its lane that became ready at an
+  // earlier edge still waits breaks the completion order.
+  task automatic check_completion_order(int id, longint valid_edge);
+    int lane;
+    int other;
+    string text;
+    lane = requests[id].lane;
+    for (int index = ready_order[lane].size() - 1; index >= 0; index--) begin
+      other = ready_order[lane][index];
+      if (other == id || requests[other].done) begin
+        ready_order[lane].delete(index);
+      end
+      else if (requests[other].last_ack < requests[id].last_ack) begin
+        $sformat(text, "lane %0d: completion of slot %0d (ready at edge %0d) valid at edge %0d while slot %0d (ready at edge %0d) still waits",
+                 lane, requests[id].slot, requests[id].last_ack, valid_edge, requests[other].slot,
+                 requests[other].last_ack);
+        fail_order(text);
+      end
+    end
+  endtask
+
+  task automatic log_expiry(int id, longint armed, longint served);
+    expiry_t entry;
+    if (!order_check) begin
+      return;
+    end
+    entry.lane = requests[id].lane;
+    entry.id = id;
+    entry.armed = armed;
+    entry.served = served;
+    expiry_log.push_back(entry);
+  endtask
+
+  // COPIES SENT BEFORE A RESET
+  function automatic int copy_key(int lane, int slot, int generation, int replica, int attempt);
+    return (lane << 19) | (slot << 12) | (generation << 4) | (replica << 2) | attempt;
+  endfunction
+
+  function automatic logic [63:0] old_ack_data(int key);
+    logic [63:0] data;
+    data = ack_data(key >> 19, (key >> 12) & 127, (key >> 4) & 255, (key >> 2) & 3, key & 3, 0);
+    data[OLD_ACK_BIT] = 1;
+    return data;
+  endfunction
+
+  // The engines may return the ack of an old copy with the same fields as a
+  // new one, as long as the old copy left less than QUIET_CYCLES before. It
+  // is sent once, ahead of the new copy's own ack.
+  task automatic send_old_ack(int stream, int key, longint edge_time);
+    longint due;
+    if (!pre_reset_copies.exists(key)) begin
+      return;
+    end
+    due = edge_time + 1 + old_acks_sent % 3;
+    if (due < pre_reset_copies[key] + QUIET_CYCLES) begin
+      schedule_ack(stream, due, old_ack_data(key));
+      old_acks_sent++;
+    end
+    pre_reset_copies.delete(key);
   endtask
 
   // COUNT INTERVALS
@@ -694,6 +801,9 @@ module fmr_tb;
     entry.reissues = 0;
     entry.discarded = 0;
     entry.completed_status = -1;
+    entry.completed_edge = -1;
+    entry.old_ack_edge = -1;
+    entry.copy_edge = '0;
     accepted_total++;
 
     // tready is a register, so each lane may take one request on the edge
@@ -835,6 +945,9 @@ module fmr_tb;
     generation = int'(data[97:90]);
     replica = int'(data[99:98]);
     attempt = int'(data[101:100]);
+    if (copy_log_on) begin
+      pre_reset_copies[copy_key(lane, slot, generation, replica, attempt)] = edge_time;
+    end
     if (data[127:102] != 0 || data[65:63] != 0) begin
       $sformat(text, "stream %0d descriptor has nonzero unused bits or opcode %0d", stream, data[65:62]);
       fail(text);
@@ -934,8 +1047,12 @@ module fmr_tb;
     end
 
     stream_sequence[stream]++;
+    if (old_ack_hook) begin
+      send_old_ack(stream, copy_key(lane, slot, generation, replica, attempt), edge_time);
+    end
     if (attempt == 0 && (requests[id].opcode == OPCODE_WRITE || requests[id].pick < 0)) begin
       requests[id].departure[replica] = 32'(stream_sequence[stream]);
+      requests[id].copy_edge[replica] = 32'(edge_time);
       if (requests[id].accepted < node_last_accepted[lane][node]) begin
         $sformat(text, "lane %0d: node %0d gets request %0d after a younger request of the same lane", lane, node, id);
         fail(text);
@@ -1028,6 +1145,7 @@ module fmr_tb;
     end
     stale_acks.push_back(ack_data(requests[id].lane, requests[id].slot, requests[id].generation,
                                   requests[id].replica, requests[id].attempt, 0));
+    log_expiry(id, requests[id].armed, valid_edge);
     old_node = requests[id].nodes[requests[id].replica];
     add_count_event(old_node, -1, earliest_expiry(id) - 2, valid_edge, id);
     add_count_event(node, 1, earliest_expiry(id) - 2, valid_edge, id);
@@ -1064,6 +1182,9 @@ module fmr_tb;
       requests[id].resolved = 1;
       requests[id].final_status = requests[id].remote_error ? STATUS_REMOTE_ERROR : STATUS_OK;
     end
+    if (order_check && requests[id].resolved) begin
+      ready_order[requests[id].lane].push_back(id);
+    end
   endtask
 
   task automatic accept_ack(logic [63:0] data, longint edge_time);
@@ -1081,6 +1202,14 @@ module fmr_tb;
     attempt = int'(data[19:18]);
     status = int'(data[23:20]);
     id = bound_valid[lane][slot] ? bound_request[lane][slot] : -1;
+    if (data[OLD_ACK_BIT]) begin
+      old_acks_taken++;
+      if (id >= 0 && requests[id].generation == generation && !requests[id].done &&
+          requests[id].old_ack_edge < 0) begin
+        requests[id].old_ack_edge = edge_time;
+      end
+      return;
+    end
     if (id >= 0 && requests[id].generation == generation && attempt == 1) begin
       requests[id].probe_ack_edge = edge_time;
     end
@@ -1205,6 +1334,7 @@ module fmr_tb;
         lower = (completion_ready_percent[lane] >= 100) ? valid_edge : earliest_expiry(id);
         quarantine_until[lane][requests[id].slot] = lower + 3 * longint'(epoch_cycles());
         last_timeout_completion = valid_edge;
+        log_expiry(id, requests[id].armed, valid_edge);
         expected_status = STATUS_TIMEOUT;
       end
       else begin
@@ -1214,13 +1344,21 @@ module fmr_tb;
                         requests[id].last_ack);
           end
         end
-        if (!requests[id].resolved) begin
+        if (!requests[id].resolved && requests[id].old_ack_edge >= 0) begin
+          $sformat(text, "request %0d (lane %0d slot %0d generation %0d) completed with status %0d before its own ack, after an ack of a copy sent before the reset (edge %0d)",
+                   id, lane, requests[id].slot, requests[id].generation, status, requests[id].old_ack_edge);
+          fail(text);
+        end
+        else if (!requests[id].resolved) begin
           $sformat(text, "request %0d (lane %0d tag %0d) completed with status %0d while acks are missing (pending %b)",
                    id, lane, tag, status, requests[id].pending);
           fail(text);
         end
+        if (order_check) begin
+          check_completion_order(id, valid_edge);
+        end
         expected_status = requests[id].final_status;
-        if (status != expected_status) begin
+        if (requests[id].resolved && status != expected_status) begin
           $sformat(text, "request %0d (lane %0d tag %0d) status %0d, expected %0d", id, lane, tag, status,
                    expected_status);
           fail(text);
@@ -1256,6 +1394,7 @@ module fmr_tb;
       fail(text);
     end
     requests[id].completed_status = status;
+    requests[id].completed_edge = valid_edge;
     requests[id].done = 1;
     tag_owner[lane][tag] = -1;
     tag_reserved[lane][tag] = 0;
@@ -1428,12 +1567,15 @@ module fmr_tb;
           fail(text);
         end
       end
+      // Only the first break of a quiet interval is reported.
+      if ((req_ready[0] === 1'b1 || req_ready[1] === 1'b1) && now <= quiet_end_edge &&
+          quiet_broken_release != reset_release_edge) begin
+        $sformat(text, "request tready %b high %0d cycles after reset release, inside the quiet interval of %0d",
+                 req_ready, now - reset_release_edge, quiet_end_edge - reset_release_edge);
+        fail(text);
+        quiet_broken_release = reset_release_edge;
+      end
       for (int lane = 0; lane < 2; lane++) begin
-        if (req_ready[lane] === 1'b1 && now <= quiet_end_edge) begin
-          $sformat(text, "lane %0d tready high %0d cycles after reset release, inside the quiet interval", lane,
-                   now - reset_release_edge);
-          fail(text);
-        end
         if (req_ready[lane] === 1'b1 && !request_ready_rose) begin
           request_ready_rose = 1;
           request_ready_first = now;
@@ -1641,7 +1783,7 @@ module fmr_tb;
     if (outstanding[0] + outstanding[1] > 0 || request_queue[0].size() + request_queue[1].size() > 0) begin
       fail("requests still outstanding at the end of a drain");
       for (int id = 0; id < request_count; id++) begin
-        if (!requests[id].done && !requests[id].discarded && errors < ERROR_PRINT_LIMIT) begin
+        if (!requests[id].done && !requests[id].discarded && error_lines < ERROR_PRINT_LIMIT) begin
           $display("  outstanding request %0d lane %0d tag %0d opcode %0d status %0d bound %0d pending %b attempt %0d",
                    id, requests[id].lane, requests[id].tag, requests[id].opcode, requests[id].status,
                    requests[id].bound, requests[id].pending, requests[id].attempt);
@@ -2074,7 +2216,7 @@ module fmr_tb;
     test_rst_n = 1;
     rst_n = 1;
     reset_release_edge = now;
-    quiet_end_edge = now + 3 * DEFAULT_EPOCH;
+    quiet_end_edge = quiet_check ? now + QUIET_CYCLES : now;
     @(posedge clk);
     @(posedge clk);
     #0.01;
@@ -2087,10 +2229,11 @@ module fmr_tb;
     int waited;
     string text;
     waited = 0;
-    while (req_ready !== 2'b11 && waited < 3 * DEFAULT_EPOCH + 64) begin
+    while (req_ready !== 2'b11 && waited < QUIET_CYCLES + 64) begin
       @(posedge clk);
       waited++;
     end
+    #0.01;
     if (req_ready !== 2'b11) begin
       $sformat(text, "request tready not high %0d cycles after reset release", now - reset_release_edge);
       fail(text);
@@ -3024,7 +3167,7 @@ module fmr_tb;
     #(period_ns * 0.61);
     rst_n = 1;
     reset_release_edge = now;
-    quiet_end_edge = now + 3 * DEFAULT_EPOCH;
+    quiet_end_edge = now + QUIET_CYCLES;
     request_ready_rose = 0;
     @(posedge clk);
     @(posedge clk);
@@ -3064,6 +3207,515 @@ module fmr_tb;
     stop_traffic();
     wait_idle(4000);
     check_counts_idle();
+  endtask
+
+  // DIRECTED TABLES
+  function automatic logic [35:0] directed_page(int index);
+    return 36'h100 * 36'(index + 1);
+  endfunction
+
+  task automatic write_group(int group, int node0, int node1, int node2);
+    config_op(OPCODE_CONFIG_WRITE, 3, group, 64'({node2[5:0], node1[5:0], node0[5:0]}), -1);
+  endtask
+
+  // Range starting at directed_page(index), with 2^stripe_bits stripes of one page from node group base
+  task automatic write_range(int index, int replicas, int stripe_bits, int group);
+    logic [45:0] word0;
+    logic [45:0] word1;
+    word0 = {1'b0, 2'(replicas), 3'(stripe_bits), 4'd0, directed_page(index)};
+    word1 = {22'(64 * index), 8'(group), 16'(16'h7100 + index)};
+    config_op(OPCODE_CONFIG_WRITE, 1, index, 64'(word0), -1);
+    config_op(OPCODE_CONFIG_WRITE, 2, index, 64'(word1), -1);
+    config_op(OPCODE_CONFIG_WRITE, 0, index, {27'd0, 1'b1, directed_page(index)}, -1);
+  endtask
+
+  task automatic push_directed(int lane, int opcode, int index, int page_step, bit manual, output int ticket);
+    int length;
+    logic [35:0] page;
+    length = unique_length(lane);
+    page = directed_page(index) + 36'(page_step % 256);
+    push_request(lane, opcode, {16'd0, page, 12'(random_range(0, 4096 - length))}, length, allocate_tag(lane), -1,
+                 0, manual, ticket);
+  endtask
+
+  task automatic wait_sent(int id, int limit);
+    int waited;
+    string text;
+    waited = 0;
+    while (!(requests[id].pick >= 0 || (requests[id].opcode == OPCODE_WRITE &&
+             requests[id].copies_accepted == 3'((1 << requests[id].replicas) - 1))) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    #0.01;
+    if (waited >= limit) begin
+      $sformat(text, "request %0d sent its copies not within %0d cycles", id, limit);
+      fail(text);
+    end
+  endtask
+
+  // Range 0 has one replica on node 5 (stream 1), range 1 three on streams 0, 1 and 2.
+  task automatic test_completion_order();
+    set_ports(100, 100, 0);
+    set_acks(10, 40, 0, 0, 0, 0);
+    write_group(0, 5, 0, 0);
+    write_range(0, 1, 0, 0);
+    write_group(1, 12, 17, 22);
+    write_range(1, 3, 0, 1);
+    order_check = 1;
+    completion_rounds();
+    $display("completion rounds: %0d completions out of order", order_errors);
+    order_errors = 0;
+    completion_starvation();
+    $display("completion starvation: %0d completions out of order", order_errors);
+    order_errors = 0;
+    expiry_order();
+    order_check = 0;
+  endtask
+
+  // Reads of one lane whose acks put a higher slot one edge ahead of a lower
+  // one. Held reads shift the round's slots up the tracker from round to round.
+  task automatic completion_rounds();
+    localparam int ROUNDS = 20;
+    int lane;
+    int holders [$];
+    int reads [$];
+    int tickets [$];
+    int ticket;
+    int id;
+    int count;
+    int middle;
+    int offset;
+    int edge_streams [3];
+    longint first_edge;
+    for (int round = 0; round < ROUNDS; round++) begin
+      lane = (round < ROUNDS / 2) ? 1 : 0;
+      holders.delete();
+      reads.delete();
+      tickets.delete();
+      for (int index = 0; index < (round * 11) % 37; index++) begin
+        push_directed(lane, OPCODE_READ, 0, index, 1, ticket);
+        tickets.push_back(ticket);
+      end
+      foreach (tickets[index]) begin
+        wait_ticket(tickets[index], 1000, id);
+        holders.push_back(id);
+      end
+      tickets.delete();
+      count = 3 + round % 4;
+      for (int index = 0; index < count; index++) begin
+        push_directed(lane, OPCODE_READ, 0, 40 + index, 1, ticket);
+        tickets.push_back(ticket);
+      end
+      foreach (tickets[index]) begin
+        wait_ticket(tickets[index], 1000, id);
+        reads.push_back(id);
+      end
+      foreach (reads[index]) begin
+        wait_copy(reads[index], 400);
+      end
+      foreach (holders[index]) begin
+        wait_copy(holders[index], 400);
+      end
+
+      // Lowest and highest slot acked together, one between them an edge later
+      reads.sort(item) with (requests[item].slot);
+      middle = random_range(1, count - 2);
+      edge_streams = '{0, 0, 0};
+      first_edge = now + 4;
+      foreach (reads[index]) begin
+        if (index == 0 || index == count - 1) begin
+          offset = 0;
+        end
+        else if (index == middle) begin
+          offset = 1;
+        end
+        else begin
+          offset = random_range(1, 2);
+        end
+        ack_read(reads[index], first_edge + offset, edge_streams[offset]);
+        edge_streams[offset]++;
+      end
+      foreach (reads[index]) begin
+        wait_done(reads[index], 200);
+      end
+      foreach (holders[index]) begin
+        ack_read(holders[index], now + 2 + index / 4, index % 4);
+      end
+      foreach (holders[index]) begin
+        wait_done(holders[index], 200);
+      end
+    end
+  endtask
+
+  // Lane 1 with all slots but the top one answered, then one read a cycle
+  // answered 40 cycles after its copy, so that the lane completes one request
+  // a cycle. The top slot's ack follows. In completion order its completion
+  // waits only for the completions that were ready before it: with those K,
+  // it is valid by its ack edge + COMPLETION_LIMIT + K + STARVATION_SLACK.
+  task automatic completion_starvation();
+    localparam int LANE = 1;
+    localparam int WARM_CYCLES = 200;
+    localparam int TRAFFIC_CYCLES = 600;
+    localparam int STARVATION_SLACK = 2;
+    int tickets [$];
+    int fillers [$];
+    int ticket;
+    int id;
+    int target;
+    int step;
+    int ahead;
+    longint ack_edge;
+    longint bound;
+    string text;
+    config_op(OPCODE_CONFIG_WRITE, 5, 0, 64'(MAXIMUM_EPOCH), -1);
+    for (int index = 0; index < SLOTS; index++) begin
+      push_directed(LANE, OPCODE_READ, 0, index, 1, ticket);
+      tickets.push_back(ticket);
+    end
+    target = -1;
+    foreach (tickets[index]) begin
+      wait_ticket(tickets[index], 1000, id);
+      wait_copy(id, 1000);
+      if (requests[id].slot == SLOTS - 1) begin
+        target = id;
+      end
+      else begin
+        fillers.push_back(id);
+      end
+    end
+    if (target < 0) begin
+      fail("completion starvation: no read took the top slot of a full tracker");
+      return;
+    end
+    foreach (fillers[index]) begin
+      ack_read(fillers[index], now + 2 + index / 4, index % 4);
+    end
+    foreach (fillers[index]) begin
+      wait_done(fillers[index], 400);
+    end
+
+    set_acks(40, 40, 0, 0, 0, 0);
+    step = 0;
+    ack_edge = -1;
+    for (int cycle = 0; cycle < WARM_CYCLES + TRAFFIC_CYCLES; cycle++) begin
+      @(negedge clk);
+      #0.01;
+      while (request_queue[LANE].size() < 4) begin
+        push_directed(LANE, OPCODE_READ, 0, step, 0, ticket);
+        step++;
+      end
+      if (cycle == WARM_CYCLES) begin
+        ack_read(target, now + 2, 0);
+      end
+      if (ack_edge < 0 && requests[target].last_ack >= 0) begin
+        ack_edge = requests[target].last_ack;
+        ahead = 0;
+        for (int index = 0; index < ready_order[LANE].size(); index++) begin
+          ahead += int'(ready_order[LANE][index] != target && !requests[ready_order[LANE][index]].done);
+        end
+        bound = ack_edge + COMPLETION_LIMIT + ahead + STARVATION_SLACK;
+      end
+    end
+    wait_done(target, 2000);
+    set_acks(10, 40, 0, 0, 0, 0);
+    wait_idle(4000);
+    if (ack_edge < 0) begin
+      fail("completion starvation: the top slot's ack was not taken");
+      return;
+    end
+    $display("completion starvation: slot %0d valid %0d cycles after its ack, %0d completions ready ahead, bound %0d",
+             requests[target].slot, requests[target].completed_edge - ack_edge, ahead, bound - ack_edge);
+    if (requests[target].completed_edge < 0 || requests[target].completed_edge > bound) begin
+      $sformat(text, "lane %0d slot %0d: completion valid %0d cycles after its ack with %0d completions ready ahead of it, bound %0d",
+               LANE, requests[target].slot, requests[target].completed_edge - ack_edge, ahead, bound - ack_edge);
+      fail(text);
+    end
+  endtask
+
+  // Full trackers of reads that are never answered, at the shortest epoch,
+  // so that each read expires three times and the expiries come in bursts. An
+  // attempt armed at a expires within (a + 2E, a + 3E], so one armed more than
+  // E before another surely expired first. Its reissue or timeout completion
+  // must then not come more than REISSUE_LIMIT cycles after the other's.
+  task automatic expiry_order();
+    localparam int EXPIRY_MARGIN = 2;
+    int tickets [$];
+    int ids [$];
+    int ticket;
+    int id;
+    int checked;
+    int broken;
+    expiry_t early;
+    expiry_t late;
+    string text;
+    config_op(OPCODE_CONFIG_WRITE, 5, 0, 64'(MINIMUM_EPOCH), -1);
+    expiry_log.delete();
+    for (int index = 0; index < SLOTS; index++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        push_directed(lane, OPCODE_READ, 1, index, 1, ticket);
+        tickets.push_back(ticket);
+      end
+    end
+    foreach (tickets[index]) begin
+      wait_ticket(tickets[index], 1000, id);
+      ids.push_back(id);
+    end
+    foreach (ids[index]) begin
+      wait_done(ids[index], 40 * epoch_cycles());
+      if (requests[ids[index]].completed_status != STATUS_TIMEOUT || requests[ids[index]].reissues != 2) begin
+        $sformat(text, "expiry order: read %0d completed with status %0d after %0d reissues", ids[index],
+                 requests[ids[index]].completed_status, requests[ids[index]].reissues);
+        fail(text);
+      end
+    end
+    checked = 0;
+    broken = 0;
+    foreach (expiry_log[first]) begin
+      foreach (expiry_log[second]) begin
+        early = expiry_log[first];
+        late = expiry_log[second];
+        if (early.lane != late.lane || late.armed <= early.armed + epoch_cycles() + EXPIRY_MARGIN) begin
+          continue;
+        end
+        checked++;
+        if (early.served > late.served + REISSUE_LIMIT) begin
+          broken++;
+          $sformat(text, "lane %0d: slot %0d, armed at %0d and expired by %0d, served at %0d after slot %0d, armed at %0d and expired no earlier than %0d, served at %0d",
+                   early.lane, requests[early.id].slot, early.armed, early.armed + 3 * epoch_cycles(), early.served,
+                   requests[late.id].slot, late.armed, late.armed + 2 * epoch_cycles(), late.served);
+          fail_order(text);
+        end
+      end
+    end
+    $display("expiry order: %0d expiries, %0d pairs in a known order, %0d of them served out of order",
+             expiry_log.size(), checked, broken);
+  endtask
+
+  // rst_n after copies left at E = 768, and acks of those copies returned
+  // for new copies with the same fields. Every new request must complete on
+  // its own ack.
+  task automatic test_stale_ack();
+    localparam int LANE_REQUESTS = 120;
+    localparam int NEW_REQUESTS = 100;
+    int tickets [$];
+    int ids [$];
+    int ticket;
+    int id;
+    int replayed;
+    int copies;
+    longint due;
+    string text;
+    set_ports(100, 100, 0);
+    set_acks(100, 140, 0, 0, 0, 0);
+    write_group(0, 5, 0, 0);
+    write_range(0, 1, 0, 0);
+    write_group(1, 12, 17, 22);
+    write_range(1, 3, 0, 1);
+    config_op(OPCODE_CONFIG_WRITE, 5, 0, 64'(MAXIMUM_EPOCH), -1);
+
+    // Requests in flight, copies sent and never answered
+    copy_log_on = 1;
+    for (int count = 0; count < LANE_REQUESTS; count++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        push_directed(lane, count % 2 == 0 ? OPCODE_READ : OPCODE_WRITE, count % 2, count, 1, ticket);
+        tickets.push_back(ticket);
+      end
+    end
+    foreach (tickets[index]) begin
+      wait_ticket(tickets[index], 1000, id);
+      ids.push_back(id);
+    end
+    foreach (ids[index]) begin
+      wait_sent(ids[index], 1000);
+    end
+    repeat (20) @(posedge clk);
+
+    #(period_ns * 0.37);
+    rst_n = 0;
+    $display("stale ack: rst_n falls after edge %0d with %0d requests in flight", now,
+             outstanding[0] + outstanding[1]);
+    @(posedge clk);
+    @(posedge clk);
+    #0.01;
+    in_reset_window = 1;
+    copy_log_on = 0;
+    scoreboard_reset();
+    repeat (5) @(posedge clk);
+    #(period_ns * 0.61);
+    rst_n = 1;
+    reset_release_edge = now;
+    quiet_end_edge = now + QUIET_CYCLES;
+    request_ready_rose = 0;
+    @(posedge clk);
+    @(posedge clk);
+    #0.01;
+    in_reset_window = 0;
+
+    // Old acks in the quiet time, each within QUIET_CYCLES of its copy
+    replayed = 0;
+    copies = 0;
+    foreach (pre_reset_copies[key]) begin
+      due = now + 20 + 2 * copies;
+      if (due < pre_reset_copies[key] + QUIET_CYCLES) begin
+        schedule_ack(copies % 4, due, old_ack_data(key));
+        replayed++;
+      end
+      copies++;
+    end
+    $display("stale ack: %0d copies sent before the reset, %0d of their acks replayed after it", copies, replayed);
+
+    wait_request_ready();
+    if (request_ready_first > quiet_end_edge + 24) begin
+      $sformat(text, "request tready rose %0d cycles after reset release", request_ready_first - reset_release_edge);
+      fail(text);
+    end
+    $display("stale ack: request tready first high %0d edges after the first edge that sampled rst_n high",
+             request_ready_first - reset_release_edge - 1);
+
+    // New requests, answered late, whose copies meet acks of the old ones
+    old_ack_hook = 1;
+    for (int range = 0; range < 2; range++) begin
+      config_op(OPCODE_CONFIG_WRITE, 0, range, {27'd0, 1'b1, directed_page(range)}, -1);
+    end
+    for (int count = 0; count < NEW_REQUESTS; count++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        push_directed(lane, count % 2 == 0 ? OPCODE_READ : OPCODE_WRITE, count % 2, count, 0, ticket);
+      end
+    end
+    wait_idle(4000);
+    old_ack_hook = 0;
+    $display("stale ack: %0d acks of copies sent before the reset returned for new copies, %0d old acks taken in all",
+             old_acks_sent, old_acks_taken);
+    check_counts_idle();
+  endtask
+
+  // A read whose first two attempts are never answered, while both lanes keep
+  // its stream full. Range 0 (A) has three replicas on stream 2, ranges 1 (B)
+  // and 2 (C) one each on stream 2. Range 3 gives triple writes whose four
+  // stripes each cover three streams, for the variant with every stream full.
+  task automatic test_reissue_starve();
+    set_ports(100, 100, 0);
+    set_acks(20, 20, 0, 0, 0, 0);
+    write_group(0, 6, 10, 14);
+    write_range(0, 3, 0, 0);
+    write_group(1, 18, 0, 0);
+    write_range(1, 1, 0, 1);
+    write_group(2, 22, 0, 0);
+    write_range(2, 1, 0, 2);
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      write_group(4 + stripe, 24 + stripe, 28 + (stripe + 1) % 4, 32 + (stripe + 2) % 4);
+    end
+    write_range(3, 3, 2, 4);
+    config_op(OPCODE_CONFIG_WRITE, 5, 0, 64'(MINIMUM_EPOCH), -1);
+    starved_reissue(0);
+    starved_reissue(1);
+  endtask
+
+  // Copies on a stream that were taken in by the block by edge `limit` and
+  // had not left by edge `left_by`
+  function automatic int owed_copies(int stream, longint limit, longint left_by, int skip);
+    int owed;
+    int replica;
+    owed = 0;
+    for (int id = 0; id < request_count; id++) begin
+      if (id == skip || requests[id].discarded || requests[id].config_op || requests[id].status >= 0 ||
+          requests[id].accepted > limit) begin
+        continue;
+      end
+      for (replica = 0; replica < requests[id].replicas; replica++) begin
+        if (requests[id].opcode == OPCODE_READ && replica != (requests[id].pick >= 0 ? requests[id].pick : 0)) begin
+          continue;
+        end
+        if (int'(requests[id].nodes[replica]) % 4 == stream &&
+            (requests[id].copy_edge[replica] == 0 || longint'(requests[id].copy_edge[replica]) > left_by)) begin
+          owed++;
+        end
+      end
+    end
+    return owed;
+  endfunction
+
+  // The flood starts 5 cycles after the read and lasts FLOOD_CYCLES; flood 0
+  // is half reads and half writes of ranges B and C, flood 1 triple writes.
+  // An attempt armed at a has expired by x = a + 3E. Stream s then still owes
+  // at most D copies of requests taken in by x + REISSUE_LIMIT, which may
+  // be older than the reissue, and it moves one copy a cycle. The reissue
+  // must be valid by x + D + REISSUE_LIMIT.
+  task automatic starved_reissue(int flood);
+    localparam int FLOOD_CYCLES = 2500;
+    int ticket;
+    int read_id;
+    int step;
+    int lane_step [2];
+    int seen;
+    int owed;
+    longint flood_start;
+    longint last_armed;
+    longint expiry;
+    longint bound;
+    longint armed_before [$];
+    longint reissued [$];
+    int reissue_stream [$];
+    string text;
+    wait_idle(4000);
+    push_directed(0, OPCODE_READ, 0, 0, 1, ticket);
+    wait_ticket(ticket, 200, read_id);
+    flood_start = requests[read_id].accepted + 5;
+    step = 0;
+    lane_step = '{0, 0};
+    seen = 0;
+    last_armed = -1;
+    while ((!requests[read_id].done || now < flood_start + FLOOD_CYCLES) &&
+           now < flood_start + FLOOD_CYCLES + 20 * epoch_cycles()) begin
+      @(negedge clk);
+      #0.01;
+      for (int lane = 0; lane < 2; lane++) begin
+        while (now + 1 >= flood_start && now < flood_start + FLOOD_CYCLES && request_queue[lane].size() < 2) begin
+          if (flood == 0) begin
+            push_directed(lane, lane_step[lane] % 2 == 0 ? OPCODE_READ : OPCODE_WRITE, 1 + lane, lane_step[lane], 0,
+                          ticket);
+          end
+          else begin
+            push_directed(lane, OPCODE_WRITE, 3, step, 0, ticket);
+            step++;
+          end
+          lane_step[lane]++;
+        end
+      end
+      if (requests[read_id].reissues > seen) begin
+        seen = requests[read_id].reissues;
+        armed_before.push_back(last_armed);
+        reissued.push_back(requests[read_id].reissue_valid);
+        reissue_stream.push_back(int'(requests[read_id].nodes[requests[read_id].replica]) % 4);
+        if (seen == 2) begin
+          ack_read(read_id, now + 20, reissue_stream[1]);
+        end
+      end
+      last_armed = requests[read_id].armed;
+    end
+    wait_done(read_id, 10);
+    wait_idle(4000);
+
+    if (requests[read_id].completed_status != STATUS_OK || seen != 2) begin
+      $sformat(text, "starved reissue (flood %0d): read %0d completed with status %0d after %0d reissues", flood,
+               read_id, requests[read_id].completed_status, seen);
+      fail(text);
+    end
+    foreach (reissued[index]) begin
+      expiry = armed_before[index] + 3 * epoch_cycles();
+      owed = owed_copies(reissue_stream[index], expiry + REISSUE_LIMIT, expiry, read_id);
+      bound = expiry + owed + REISSUE_LIMIT;
+      $display("starved reissue (flood %0d): reissue %0d valid %0d cycles after arming, %0d copies owed on stream %0d at the latest expiry, bound %0d",
+               flood, index + 1, reissued[index] - armed_before[index], owed, reissue_stream[index],
+               bound - armed_before[index]);
+      if (reissued[index] > bound) begin
+        $sformat(text, "starved reissue (flood %0d): read %0d reissue %0d valid %0d cycles after arming, bound %0d (3E + %0d copies owed on stream %0d + %0d)",
+                 flood, read_id, index + 1, reissued[index] - armed_before[index], bound - armed_before[index], owed,
+                 reissue_stream[index], REISSUE_LIMIT);
+        fail(text);
+      end
+    end
   endtask
 
   // test_rst_n alone in mid-traffic, functional mode
@@ -3173,6 +3825,7 @@ module fmr_tb;
       random_state = 1;
     end
     errors = 0;
+    error_lines = 0;
     now = 0;
     picks_exact = 0;
     picks_bounded = 0;
@@ -3239,6 +3892,7 @@ module fmr_tb;
     reset_acted = 0;
     reset_release_edge = 0;
     quiet_end_edge = 0;
+    quiet_broken_release = -1;
     stale_ack_hook = 0;
     ack_hold = 0;
     barrier_active = 0;
@@ -3259,6 +3913,12 @@ module fmr_tb;
     quarantine_margin = -1;
     last_timeout_completion = -1;
     age_order_errors = 0;
+    order_check = 0;
+    order_errors = 0;
+    copy_log_on = 0;
+    old_ack_hook = 0;
+    old_acks_sent = 0;
+    old_acks_taken = 0;
     for (int index = 0; index < 8; index++) begin
       recent_writes[index] = 0;
     end
@@ -3270,6 +3930,9 @@ module fmr_tb;
       traffic_lane(0);
       traffic_lane(1);
     join_none
+    // Only the reset tests hold the power-on reset to the quiet time, so that
+    // every other test judges its own rules.
+    quiet_check = test_name == "reset" || test_name == "stale_ack";
     power_on_reset();
 
     case (test_name)
@@ -3284,6 +3947,9 @@ module fmr_tb;
       "reset": test_reset();
       "test_reset": test_test_reset();
       "slots": test_slots();
+      "completion_order": test_completion_order();
+      "stale_ack": test_stale_ack();
+      "reissue_starve": test_reissue_starve();
       default: fail({"unknown test ", test_name});
     endcase
     wait_idle(4000);
