@@ -11,6 +11,7 @@
     "rtl/fmr_fifo.sv",
     "rtl/fmr_gated_register.sv",
     "rtl/fmr_ingress.sv",
+    "rtl/fmr_order_queue.sv",
     "rtl/fmr_placement.sv",
     "rtl/fmr_range_match.sv",
     "rtl/fmr_range_table.sv",

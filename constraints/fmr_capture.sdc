@@ -42,8 +42,3 @@ foreach chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} {
 set capture_reference [at_mean_arrival capture_clk_0]
 port_budget $capture_reference 4000 [get_ports {req* cpl* egr* ack* rst_n}]
 port_budget $test_clk_reference 1000 [get_ports {test_mode scan_en}]
-
-# RESET SYNCHRONIZER
-# The synchronizer's first stage samples rst_n with no phase relation in every mode; its output is
-# not used in test mode, where the bypass drives the reset, so that stage has no hold check.
-set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_reset_sync.meta_n*/D}]

@@ -43,9 +43,7 @@ port_budget $test_clk_reference 1000 [get_ports {req* cpl* egr* ack* rst_n test_
 # The tester holds the functional inputs and rst_n still while the chains shift, and scan_en = 1
 # makes every flop take its scan input, so these inputs are bounded as asynchronous ones, within
 # one shift period and without a hold check that would only cost hold buffers. The tester changes
-# them only between shift operations, which start at least one shift period apart. rst_n passes
-# the reset bypass in test mode and reaches the masked ready and valid outputs through the reset
-# tree, which takes more than the 500 ps that one test_clk period leaves beside the port budgets.
+# them only between shift operations, which start at least one shift period apart.
 set held_inputs [get_ports -filter "direction == input" {req* cpl* egr* ack* rst_n}]
 set_max_delay 10000 -ignore_clock_latency -from $held_inputs
 set_false_path -hold -from $held_inputs

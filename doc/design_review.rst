@@ -29,8 +29,10 @@ that part of it has not run or has failed.
      - high
      - An 8-bit generation per slot travels in the descriptor and the ack and is compared on every ack. The epoch
        register is held to 128 to 768 cycles, so one timeout interval holds fewer than 256 allocations of a slot and
-       the generation cannot come round. A slot that completed with status 3 is quarantined for one timeout
-       interval. After ``rst_n`` each tracker drops acks and allocates nothing for one timeout interval.
+       the generation cannot come round. A slot that completed with status 3 is quarantined for three to four sweep
+       epochs, at least one timeout interval while the epoch length does not change. After ``rst_n`` each tracker
+       drops acks and allocates nothing for 2,304 cycles, the timeout interval at the largest legal epoch length, so
+       an ack of a copy sent before the reset is dropped whatever epoch length was in force.
      - Message model with slot reuse and reset. ``+test=timeout`` (late ack after reuse, duplicate ack).
        ``+test=reset`` (acks held across ``rst_n``)
      - passes: message model, and ``+test=timeout`` and ``+test=reset`` at d3c2f01
@@ -93,8 +95,9 @@ that part of it has not run or has failed.
        combinational tready path switches inside the 400 ps budget, the host counts a transfer that ingress drops, and
        the egress register takes the reset on some bits only.
      - high
-     - The reset is synchronized for assertion and release. Tready and output tvalid fall by the same register that
-       resets the logic behind them. Minimum width and last accepting edge are specified.
+     - The reset is synchronized for assertion and release. Tready and output tvalid fall by the synchronizer's
+       register, a cycle before the unit registers reset the logic behind them. Minimum width and last accepting
+       edge are specified.
      - ``+test=reset`` (``rst_n`` alone in mid-traffic, a transfer in the first cycle after it). Sign-off crossings
        check of the reset
      - passes: the reset runs of the bench and sign-off's crossings check in signoff-4 and signoff-7
@@ -137,8 +140,8 @@ that part of it has not run or has failed.
        (lane 1) to one page are arbitrated per stream, and a busy stream lets W1 reach replica A first while W0
        reaches B first.
      - high
-     - Requests enter the crossbar whole and in age order, lane 0 first in one cycle, and a younger request never
-       enters a queue while an older one waits for space.
+     - Each queue takes copies in age order, lane 0 first in one cycle, and stops at the first copy that does not
+       fit, so every node receives the copies of new requests in age order.
      - ``+test=ordering`` (same-address writes on both lanes with full queues)
      - passes: ``+test=ordering`` and ``+test=random`` at d3c2f01
    * - 14
@@ -201,8 +204,8 @@ that part of it has not run or has failed.
        takes the inverted clock, so each write lands half a cycle early.
      - low
      - No design change. The early write shows only to a read of the same word at the next edge. Word 0 is written
-       only for the slot of the issue record, which is reserved, and read only for the lowest expired slot or the
-       head of the completion queue, which is queued. A slot has one state, so the two addresses differ in every
+       only for the slot of the issue record, which is reserved, and read only for an expired slot or the head of
+       the completion queue, which is queued. A slot has one state, so the two addresses differ in every
        cycle. Word 1 is also written for a retrying slot, which is neither expired nor queued.
      - Timing analysis of the gate's clock edge. No bench run can reach it
      - open: listed as the one survivor of sign-off's mutant check in signoff-4

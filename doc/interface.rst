@@ -12,8 +12,8 @@ Ports
 
 Every stream is AXI4-Stream with ``_tvalid``, ``_tready`` and ``_tdata``. A transfer happens at a rising edge of
 ``clk`` at which tvalid and tready are both high. The block keeps an output's tvalid and tdata stable until the
-transfer, and expects the same of the host and the transport engines. Every output tvalid and tready comes straight
-from a register.
+transfer, and expects the same of the host and the transport engines. Every output comes from a register. The
+tvalid and tready outputs pass one gate that masks them with the synchronized reset in functional mode.
 
 ====================================  ====  =====  ============================================================
 port                                  dir   width  notes
@@ -76,7 +76,7 @@ bits     field
 89:83    tracker slot (0 to 127)
 97:90    slot generation (8 bits)
 99:98    replica index (0 to 2)
-101:100  attempt
+101:100  attempt, 0 for an allocation's first copies, advanced by one at each expiry
 127:102  zero
 =======  ===================================================================
 
@@ -200,8 +200,10 @@ Drain rule
 ~~~~~~~~~~
 
 A configuration packet, read or write, takes effect only when both lanes' pipelines, all four egress queues and every
-tracker slot of both lanes are empty, that is when every request accepted before it has completed. A slot in
-quarantine counts as empty.
+tracker slot of both lanes are empty, that is when every request accepted before it has completed. A request counts
+as completed once its completion is formed, and a slot in quarantine counts as empty. The configuration packet's
+completion on ``cpl0`` follows every older completion of lane 0, but can come before an older request's completion
+on ``cpl1``.
 
 * Requests accepted on either lane before the edge at which ``req0`` accepts the configuration packet see the old
   tables.
@@ -227,12 +229,14 @@ a cycle.
 * A read that completes on its matching ack lowers the count of the slot's current node by 1.
 * A count never underflows or overflows, and an assertion checks it.
 
-Without back-pressure (every ``egrN_tready`` high and no full tracker), a request accepted at edge ``t`` picks in the
-seventh cycle after ``t`` on either lane. Its seen counts then include every pick of the requests accepted before
-``t`` and, on lane 1, lane 0's pick at ``t``. They include the decrement of a read whose matching ack was accepted at
-edge ``t + 1`` or earlier, and not that of one accepted at ``t + 6`` or later. For acks accepted at edges ``t + 2`` to
-``t + 5``, and for reads being reissued on the same nodes, the pick is free between the two outcomes. Under
-back-pressure the order of picks across lanes is free, and the counts stay exact.
+Without back-pressure (every ``egrN_tready`` and ``cplN_tready`` high and no full tracker), a request accepted at
+edge ``t`` picks in the seventh cycle after ``t`` on either lane. Its seen counts then include every pick of the
+requests accepted before ``t`` and, on lane 1, lane 0's pick at ``t``. A read lowers its node's count when its
+completion is formed. Without contention the pick of a request accepted at ``t`` sees the decrement of a read whose
+matching ack was accepted at edge ``t - 1`` or earlier, and not that of one accepted at ``t`` or later. A completion
+that waits behind others of its lane or for ``cplN_tready`` lowers the count when it is formed, so a request accepted
+after the completion's transfer always sees it. For reads being reissued on the same nodes the pick is free between
+the two outcomes. Under back-pressure the order of picks across lanes is free, and the counts stay exact.
 
 Egress crossbar and ordering
 ----------------------------
@@ -240,11 +244,20 @@ Egress crossbar and ordering
 The crossbar has one queue per stream and drains one descriptor per cycle from each queue whose ``egrN_tready`` is
 high.
 
-* Requests enter the crossbar whole and in age order. The older request goes first, lane 0 goes before lane 1 in the
-  same cycle, and reissues go after both lanes of their cycle. A younger request never enters any queue while an older
-  one is still waiting for space.
-* A request's copies on distinct streams enter their queues in the same cycle. Copies of one request that share a
-  stream enter it in successive cycles, in replica-index order.
+* Requests are ordered by age. The older request goes first, lane 0 goes before lane 1 in the same cycle, and
+  reissues go after both lanes of their cycle. While a retry decision of either lane waits for its turn, neither lane
+  issues a new request, so a reissue waits only for the rows ahead of it.
+* A row is one cycle's requests of both lanes, lane 0 first, or one reissue. The two oldest rows are open at once, and
+  a third row waits until one of them has placed every copy.
+* Each queue takes copies from the open rows in age order, up to two a cycle and one of each request a cycle, and
+  stops at the first copy that does not fit. Copies of one request that share a stream therefore enter it in
+  successive cycles, in replica-index order, ahead of every younger copy for that stream.
+* A request's copies on distinct streams enter their queues independently. A younger row's copies can enter queues
+  with room while an older row waits for a full one.
+* With one stream stopped, its port register and queue hold five copies for it, and further copies for it wait in the
+  open rows. Once both open rows wait on the stopped stream, no younger row opens and its copies enter no queue. When
+  each row carries one copy for that stream, the crossbar therefore takes six (the port register, the four queue
+  entries and one in the older open row) before a waiting row holds younger requests back.
 * Each queue is first in, first out.
 
 So every node receives the copies of new requests in age order. In particular two writes to one address from the two
@@ -256,6 +269,8 @@ Tracker
 
 Each lane has a tracker of 128 slots. A slot is allocated when ingress accepts the request. A lane holds
 ``reqN_tready`` low while its tracker has no free slot. The order in which free slots are handed out is not specified.
+A slot is free again, or starts its quarantine, once its completion is formed. Up to four completions behind the
+port register may then still wait for ``cplN_tready``.
 
 Each slot has an 8-bit generation that advances by one (mod 256) at every allocation of the slot, whether or not the
 request sends copies. Its value after reset is free. A write has one pending-ack bit per replica, and a read has one for its current replica.
@@ -281,21 +296,25 @@ Completion status
   otherwise.
 * A read completes on its matching ack with status 0, or status 5 when the ack's status is nonzero. A remote error
   is not retried.
-* A lane's completions leave in the order in which they complete, not in request order. Completions that become ready
-  in the same cycle leave in a free order.
-* Back-pressure on ``cplN_tready`` stalls completions only. Acks are still accepted, and completed slots wait.
+* A lane's completions leave in the order in which their slots became ready, not in request order. Completions that
+  became ready in the same cycle leave in a free order.
+* Back-pressure on ``cplN_tready`` stalls completions only. Acks are still accepted, and formed completions wait
+  behind the port register.
 
 Timeout and reissue
 ~~~~~~~~~~~~~~~~~~~
 
 * A slot is armed at the edge at which the egress port accepts its last outstanding copy, and again when a reissued
   copy is accepted. Arming sets the slot's age to 0.
-* The sweep visits every slot once per epoch of ``E`` cycles. At a visit of an armed slot whose pending bits, after
-  this cycle's acks, are not all clear, it expires if its age is 2 and its age rises by 1 otherwise. A slot therefore
-  expires between ``2E`` and ``3E`` cycles after it was armed. The timeout interval is ``T = 3E``, from 384 to 2,304
-  cycles. The phase of the sweep is free.
+* The sweep visits every slot once per epoch of ``E`` cycles. While an expired slot of the lane still waits for the
+  context read port, the sweep waits at the start of the next epoch, so waiting expiries lengthen that epoch. At a
+  visit of an armed slot whose pending bits, after this cycle's acks, are not all clear, it expires if its age is 2
+  and its age rises by 1 otherwise. A slot therefore expires between ``2E`` and ``3E`` cycles after it was armed, or
+  later while the sweep waits. The timeout interval is ``T = 3E``, from 384 to 2,304 cycles. The phase of the sweep is
+  free.
 * In the cycle of the expiry the slot's attempt advances by one (mod 4), so a later ack of the old attempt is
-  dropped. The slot stays allocated until its reissue is recorded or its timeout completion is sent.
+  dropped. The slot stays allocated until its reissue is recorded or its timeout completion is formed.
+* Expired slots of a lane take the context read port in the order in which they expired.
 * The last ack of a slot and its expiry can fall on the same cycle. The sweep then sees the bits after the ack, so the
   request completes and is not reissued. An ack accepted near the expiry either completes the request or is dropped
   after the expiry, never both.
@@ -305,9 +324,17 @@ Timeout and reissue
   the first. When one is found, the old node's count falls by 1 and the new node's rises by 1, the slot records the
   new replica index, and a copy goes out with the advanced attempt. When none is left, the old node's count falls by 1
   and the read completes with status 3.
-* A slot that completed with status 3 is not allocated again for at least ``T`` cycles (quarantine).
+* A slot that completed with status 3 is not allocated again for three to four sweep epochs of the ``E`` in force
+  (quarantine), at least ``T`` while ``E`` does not change.
+* A lane works off its waiting expiries in expiry order, one retry at a time: the context read, the retry decision,
+  and the reissue or the timeout record. The reissues of both lanes share one path to the crossbar, one a cycle and
+  lane 0 first, and each waits there for two free rows, so a lane starts a retry every three to five cycles. A
+  timeout completion joins the lane's completion order when its decision is recorded, and an expired slot takes the
+  context read port ahead of a completion.
 * Without contention, a reissued copy or a timeout completion appears within 12 cycles of the expiry. The bench can
-  rely on the window from ``2E`` cycles after arming to ``3E + 12`` cycles after it.
+  rely on the window from ``2E`` cycles after arming to ``3E + 12`` cycles after it. Both hold for an expiry while no
+  other expiry of either lane waits. In a burst of ``k`` expiries of a lane the last one's reissue or timeout
+  completion comes at most ``5k`` cycles later than that.
 
 Where requests meet
 -------------------
@@ -320,7 +347,7 @@ read and write to one node                       the node sees them in age order
 reissued copy and a new request, one node        order free
 copies of one request on one stream              successive cycles, replica-index order
 lane 0 and lane 1 pick in one cycle              lane 1 sees lane 0's pick
-pick and a read completion on one node           exact outside the free window given under steering
+pick and a read completion on one node           exact, as given under steering
 last ack and expiry of one slot, one cycle       completes, no reissue
 ack after the expiry of its attempt              dropped
 duplicate ack, later cycle                       dropped
@@ -335,7 +362,8 @@ configuration packet and requests                see the drain rule
 Latency and throughput
 ----------------------
 
-Latency holds without contention, with every ``egrN_tready`` and ``cplN_tready`` high.
+Latency holds without contention: every ``egrN_tready`` and ``cplN_tready`` high, no other completion of the lane
+ready at the same time, and no expiry of either lane waiting.
 
 * First copy: a request transferred at edge ``t`` has its first copy transferred on an egress stream at edge
   ``t + N``, with ``N`` at most 12. The plan gives 9.
@@ -345,7 +373,8 @@ Latency holds without contention, with every ``egrN_tready`` and ``cplN_tready``
 Throughput is one request a cycle on each lane, two in all, when reads spread over the four streams and every ack
 returns within 100 cycles of its copy. A slot is held for about 13 cycles in the block plus the ack round trip, so
 slower acks lower the rate once the 128 slots of a lane are all in use. Triple-replicated writes on both lanes, with
-every egress stream ready, move four copies a cycle and keep all four streams busy.
+every egress stream ready, move four copies a cycle when successive writes spread their copies evenly over the four
+streams (for instance replicas on rotating streams). The rate under random placement is lower and is not specified.
 
 Reset
 -----
@@ -361,10 +390,11 @@ synchronized reset once more. Every register of the core has a synchronous reset
   edges up to ``n + 2``, and a request or ack taken in at those edges is discarded with the rest. From edge ``n + 3``
   until the reset ends every tready and every output tvalid is low, so no port transfers.
 * The reset discards everything in flight. No completion is sent for requests accepted before it.
-* Let edge ``r`` be the first edge at which the synchronizer samples ``rst_n`` high. For ``T`` cycles at the reset
-  value of ``E`` (768 cycles) from edge ``r``, each tracker drops every ack and allocates nothing, and ``reqN_tready``
-  stays low. ``ackN_tready`` is high during that time. The first request is accepted in the first cycle in which
-  ``reqN_tready`` is high.
+* Let edge ``r`` be the first edge at which the synchronizer samples ``rst_n`` high. For 2,304 cycles from edge ``r``,
+  each tracker drops every ack and allocates nothing, and ``reqN_tready`` stays low. This is ``T`` at the largest
+  legal ``E`` (768), the longest interval within which the engines may still answer a copy sent before the reset.
+  ``ackN_tready`` is high during that time. ``reqN_tready`` is first high at edge ``r + 2,308``, and the first
+  request is accepted in the first cycle in which ``reqN_tready`` is high.
 * The counts, health bits, valid bits and ``E`` take their reset values. The SRAM tables keep their contents.
 * With ``test_mode`` high, ``rst_n`` bypasses the synchronizer and the unit registers take it directly.
 
@@ -381,6 +411,8 @@ With ``test_mode`` high each of the four scan groups is clocked by its own group
 generator has a two-bit phase counter on ``test_clk``, shown on ``test_phase``, and one clock gate per group. A group
 clock pulse is one high phase of ``test_clk`` (1.25 ns), and every group clock rests low between pulses.
 
+* The phase counter runs on every rising edge of ``test_clk`` at which ``test_rst_n`` is high, whatever
+  ``test_mode`` is.
 * With ``scan_en`` high, group ``g`` pulses at the rising edge of ``test_clk`` at which the phase counter becomes
   ``g``, so each group shifts once every 10 ns, 2.5 ns after the group before it.
 * With ``scan_en`` low, all four groups pulse at the edge at which the phase becomes 0 (capture).

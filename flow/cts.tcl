@@ -59,8 +59,8 @@ repair_timing -setup
 detailed_placement
 
 # HOLD
-# Func and shift at FF. The delay cells, barred elsewhere, cost less area than buffers of the same delay.
-load_shift_mode
+# Func, shift and capture at FF. The delay cells, barred elsewhere, cost less area than buffers of the same delay.
+load_test_modes
 estimate_parasitics -placement
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -3,7 +3,7 @@ set_thread_count $threads
 read_db $results/route/route.odb
 set ::clock_tree_built 1
 source [file join $root flow timing.tcl]
-load_shift_mode
+load_test_modes
 source [file join $root flow reports.tcl]
 file mkdir $results/eco
 

@@ -50,9 +50,13 @@ if {[llength $macros] != 10} {
 # FLOORPLAN BUILDER
 # Taps depend on the rows, so the outline is built once from the netlist and again with the tap area of the first try.
 proc build_floorplan {core_area} {
-    global block dbu site aspect_ratio x_grid y_grid platform_dir
+    global block dbu site aspect_ratio x_grid y_grid platform_dir die_area_limit
     set width [snap [expr {sqrt($core_area / $aspect_ratio)}] $x_grid round]
     set height [snap [expr {$width * $aspect_ratio}] $y_grid round]
+    while {$width * $height > $die_area_limit} {
+        set width [expr {$width - $x_grid}]
+        set height [snap [expr {$width * $aspect_ratio}] $y_grid round]
+    }
 
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
@@ -294,10 +298,10 @@ proc tap_area {} {
 }
 
 # OUTLINE
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_area [expr {min(($cell_area + $macro_area) / $utilization, $die_area_limit)}]
 lassign [build_floorplan $core_area] width height keepout
 set taps [tap_area]
-set core_area [expr {($cell_area + $macro_area + $taps) / $utilization}]
+set core_area [expr {min(($cell_area + $macro_area + $taps) / $utilization, $die_area_limit)}]
 lassign [build_floorplan $core_area] width height keepout
 set taps [tap_area]
 set used [expr {($cell_area + $macro_area + $taps) / ($width * $height)}]

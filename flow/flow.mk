@@ -5,7 +5,7 @@
 LAYOUT_VARIANT ?=
 LAYOUT_SETTINGS := flow/settings.tcl flow/timing.tcl flow/reports.tcl $(LAYOUT_VARIANT)
 SCAN_SCRIPTS := flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_groups.tcl
-LAYOUT_SDC := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_SHARED)
+LAYOUT_SDC := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_CAPTURE) $(SDC_SHARED)
 LAYOUT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 FLOORPLAN_INPUTS := $(BUILD)/synth.v flow/floorplan.tcl flow/pdn.tcl $(LAYOUT_SETTINGS)

@@ -27,7 +27,7 @@ proc report_stage {folder name} {
     set file $results/$folder/$name.rpt
     set scenes [list ss_func max ff_func min]
     if {"ff_shift" in [lmap scene [sta::scenes] { $scene name }]} {
-        lappend scenes ff_shift min
+        lappend scenes ff_shift min ff_capture min
     }
     set summary {}
     foreach {scene delay} $scenes {

@@ -16,7 +16,7 @@ reload_modes
 # REPAIR ON ROUTED WIRES
 global_route -start_incremental
 repair_timing -setup
-load_shift_mode
+load_test_modes
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells

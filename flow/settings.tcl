@@ -5,6 +5,7 @@ set results [file normalize [expr {[info exists ::env(RESULTS)] ? $::env(RESULTS
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$results/synth.v"}]
 set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "$root/constraints/fmr_func.sdc"}]
 set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "$root/constraints/fmr_shift.sdc"}]
+set sdc_capture [expr {[info exists ::env(SDC_CAPTURE)] ? $::env(SDC_CAPTURE) : "$root/constraints/fmr_capture.sdc"}]
 set threads 4
 
 # Hook scripts of the scan insertion: an empty name skips the step, a missing file stops the run.
@@ -42,8 +43,11 @@ foreach corner {SS FF} {
 
 # FLOORPLAN
 # Outline from the scan netlist: every DFFHQN flop becomes the SDFH flop of its drive strength.
+# The outline holds the netlist at the planned utilization unless that needs more than the specification's area
+# limit; the outline then takes the limit, and the utilization rises.
 set utilization 0.52
 set aspect_ratio 1.4
+set die_area_limit 31961.0
 set scan_flop_pattern {^DFFHQN(x[0-9]_ASAP7_75t_.*)$}
 set scan_flop_prefix SDFH
 set row_height 0.27

@@ -10,7 +10,8 @@ foreach lib $macro_libs {
 
 # MODES AND SCENES
 # Setup is judged and repaired at SS in the functional mode; hold at FF in the functional mode and, once
-# load_shift_mode has added it, the shift mode. Each corner of the functional mode has a mode of its own.
+# load_test_modes has added them, the shift and capture modes. Each corner of the functional mode has a mode of
+# its own.
 #
 # Behind the tree the constraints count the port budgets from a register near the mean clock arrival, which they
 # measure when they are read. Sign-off reads each mode in a session of one corner, after its parasitics. The flow
@@ -61,11 +62,14 @@ proc define_mode_scene {scene mode corner} {
     dict lappend ::mode_scenes $mode $scene
 }
 
-proc load_shift_mode {} {
+proc load_test_modes {} {
     read_mode shift $::sdc_shift
     define_mode_scene ff_shift shift FF
+    read_mode capture $::sdc_capture
+    define_mode_scene ff_capture capture FF
     if {[tree_built]} {
         read_mode shift $::sdc_shift
+        read_mode capture $::sdc_capture
     }
     set_mode func
 }
@@ -85,6 +89,7 @@ proc reload_modes {} {
     reload_func_modes
     if {[dict exists $::mode_scenes shift]} {
         read_mode shift $::sdc_shift
+        read_mode capture $::sdc_capture
     }
 }
 

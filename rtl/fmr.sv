@@ -146,6 +146,8 @@ module fmr
   entry_t                  row_entry [2];
   reissue_t                reissue_request [2];
   logic [1:0]              reissue_grant;
+  logic [1:0]              retry_waiting;
+  logic                    lane_credit;
   logic                    reissue_ready;
   entry_t                  reissue_copy;
   node_event_t             read_finished [2];
@@ -185,6 +187,10 @@ module fmr
   logic [1:0]              tracker_idle;
 
   // INGRESS
+  // A retry decision that waits holds both lanes off the row credits, so that new requests can't
+  // take every credit that comes back while its reissue needs two.
+  assign lane_credit = row_credit && retry_waiting == 2'b00;
+
   fmr_ingress #(
     .LANE (0)
   ) u_lane0_ingress (
@@ -199,7 +205,7 @@ module fmr
     .offer_slot     (offer_slot[0]),
     .quiet          (quiet[0]),
     .free_count     (free_count[0]),
-    .row_credit     (row_credit),
+    .row_credit     (lane_credit),
     .hole           (hole),
     .other_waiting  (waiting[1]),
     .other_accept   (accepted_request[1]),
@@ -234,7 +240,7 @@ module fmr
     .offer_slot     (offer_slot[1]),
     .quiet          (quiet[1]),
     .free_count     (free_count[1]),
-    .row_credit     (row_credit),
+    .row_credit     (lane_credit),
     .hole           (hole),
     .other_waiting  (waiting[0]),
     .other_accept   (accepted_request[0]),
@@ -422,6 +428,7 @@ module fmr
     .accepted             (accepted),
     .reissue_request      (reissue_request[0]),
     .reissue_grant        (reissue_grant[0]),
+    .retry_waiting        (retry_waiting[0]),
     .read_finished        (read_finished[0]),
     .cpl_tvalid           (cpl0_tvalid),
     .cpl_tready           (cpl0_tready),
@@ -453,6 +460,7 @@ module fmr
     .accepted             (accepted),
     .reissue_request      (reissue_request[1]),
     .reissue_grant        (reissue_grant[1]),
+    .retry_waiting        (retry_waiting[1]),
     .read_finished        (read_finished[1]),
     .cpl_tvalid           (cpl1_tvalid),
     .cpl_tready           (cpl1_tready),

@@ -9,8 +9,7 @@ package fmr_pkg;
   localparam int QUEUE_DEPTH = 4;          // copies per egress stream
   localparam int ROW_DEPTH = 8;            // rows between steering and the stream queues
   localparam int COMPLETION_DEPTH = 4;     // completions behind each completion port register
-  localparam int ORDER_DEPTH = 16;         // complete slots waiting for the context port
-  localparam int QUIET_CYCLES = 768;       // three epochs of the reset epoch length
+  localparam int QUIET_CYCLES = 2304;      // three epochs of the longest epoch length
   localparam int MINIMUM_EPOCH = 128;
   localparam int MAXIMUM_EPOCH = 768;
   localparam logic [15:0] RESET_EPOCH = 16'd256;
@@ -49,8 +48,8 @@ package fmr_pkg;
     SLOT_FREE = 3'd0,
     SLOT_RESERVED = 3'd1,     // allocated at ingress, not yet recorded by steering
     SLOT_ACTIVE = 3'd2,       // copies out, waiting for acks
-    SLOT_DONE = 3'd3,         // complete, waiting for the completion queue
-    SLOT_QUEUED = 3'd4,       // in the completion queue
+    SLOT_TIMED_OUT = 3'd3,    // timed out for good, in the completion order
+    SLOT_QUEUED = 3'd4,       // complete, in the completion order
     SLOT_EXPIRED = 3'd5,      // timed out, waiting for the context port
     SLOT_RETRY = 3'd6,        // reissue or timeout being decided
     SLOT_QUARANTINE = 3'd7

@@ -30,6 +30,7 @@ module fmr_tracker
   // REISSUE
   output reissue_t          reissue_request,
   input  logic              reissue_grant,
+  output logic              retry_waiting,
   output node_event_t       read_finished,
 
   // COMPLETION PORT
@@ -43,7 +44,8 @@ module fmr_tracker
   output logic              idle
 );
 
-  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
+  localparam int ORDER_BITS = $clog2(SLOTS);
+  localparam int QUIET_BITS = $clog2(QUIET_CYCLES + 1);
   localparam int COMPLETION_BITS = $clog2(COMPLETION_DEPTH);
 
   logic reset_q;
@@ -80,7 +82,7 @@ module fmr_tracker
   logic [SLOTS-1:0] remote_error;
 
   // QUIET TIME AFTER RESET
-  logic [9:0] quiet_count;
+  logic [QUIET_BITS-1:0] quiet_count;
 
   logic       quiet_enable;
   logic       quiet_clk;
@@ -96,21 +98,26 @@ module fmr_tracker
 
   always_ff @(posedge quiet_clk) begin
     if (reset_q) begin
-      quiet_count <= 10'd0;
+      quiet_count <= '0;
     end else begin
-      quiet_count <= quiet_count + 10'd1;
+      quiet_count <= quiet_count + QUIET_BITS'(1);
     end
   end
 
-  assign quiet = quiet_count != 10'(QUIET_CYCLES);
+  assign quiet = quiet_count != QUIET_BITS'(QUIET_CYCLES);
 
   // EPOCH SWEEP
   // Slot i is visited in cycle i of every epoch. Whatever software wrote, an epoch is never
   // shorter than the 128 slots, and never longer than 768 cycles, which keeps a timeout
-  // interval too short for the slot generation to wrap.
+  // interval too short for the slot generation to wrap. The sweep waits at the start of an
+  // epoch while an expired slot still waits for the context port. Every waiting expiry then
+  // comes from one pass, which visits the slots in index order, so the lowest expired slot is
+  // also the one that expired first.
   logic [15:0]      epoch_count;
   logic [15:0]      epoch_last;
   logic [SLOTS-1:0] visit;
+  logic [SLOTS-1:0] expired_slots;
+  logic             sweep_wait;
 
   always_comb begin
     if (epoch_length < 16'(MINIMUM_EPOCH)) begin
@@ -122,8 +129,12 @@ module fmr_tracker
     end
   end
 
+  assign sweep_wait = epoch_count == 16'd0 && expired_slots != '0;
+
   always_ff @(posedge clk) begin
     if (reset_q) begin
+      epoch_count <= 16'd0;
+    end else if (sweep_wait) begin
       epoch_count <= 16'd0;
     end else if (epoch_count >= epoch_last) begin
       epoch_count <= 16'd0;
@@ -132,7 +143,7 @@ module fmr_tracker
     end
   end
 
-  assign visit = select_slot(epoch_count[6:0], epoch_count < 16'(SLOTS));
+  assign visit = select_slot(epoch_count[6:0], epoch_count < 16'(SLOTS) && !sweep_wait);
 
   // SLOT OFFER
   logic [SLOTS-1:0] free_slots;
@@ -222,6 +233,7 @@ module fmr_tracker
   logic [1:0]       write_attempt;
   logic [2:0]       write_copies;
   logic             write_timed_out;
+  logic             write_ready;         // the slot completes with this write and joins the completion order
 
   always_comb begin
     if (record.valid) begin
@@ -241,11 +253,12 @@ module fmr_tracker
     end
   end
 
+  assign write_ready = !write_active || write_copies == 3'b000;
+
   // EVENT SELECTS
   logic [SLOTS-1:0] take_select;
   logic [SLOTS-1:0] write_select;
   logic [SLOTS-1:0] accept_select [STREAMS];
-  logic [SLOTS-1:0] queue_select;
   logic [SLOTS-1:0] pop_select;
   logic [SLOTS-1:0] expire_select;
 
@@ -338,6 +351,7 @@ module fmr_tracker
   logic [2:0]  unsent_next [SLOTS];
   logic [1:0]  age_next [SLOTS];
   logic        remote_error_next [SLOTS];
+  logic [SLOTS-1:0] completes;           // active, and the acks of this cycle clear its last pending copy
 
   always_comb begin
     for (int slot = 0; slot < SLOTS; slot++) begin
@@ -370,6 +384,7 @@ module fmr_tracker
       unsent_next[slot] = unsent[slot] & ~accept_clear;
       age_next[slot] = age[slot];
       remote_error_next[slot] = remote_error[slot];
+      completes[slot] = state[slot] == SLOT_ACTIVE && pending_after == 3'b000;
 
       case (state[slot])
         SLOT_FREE: begin
@@ -380,12 +395,12 @@ module fmr_tracker
         end
         SLOT_RESERVED, SLOT_RETRY: begin
           if (write_select[slot]) begin
-            if (write_active) begin
+            if (!write_ready) begin
               state_next[slot] = SLOT_ACTIVE;
             end else if (write_timed_out) begin
-              state_next[slot] = SLOT_QUEUED;
+              state_next[slot] = SLOT_TIMED_OUT;
             end else begin
-              state_next[slot] = SLOT_DONE;
+              state_next[slot] = SLOT_QUEUED;
             end
             attempt_next[slot] = write_attempt;
             pending_next[slot] = write_copies;
@@ -398,7 +413,7 @@ module fmr_tracker
           pending_next[slot] = pending_after;
           remote_error_next[slot] = remote_error[slot] | ack_error;
           if (pending_after == 3'b000) begin
-            state_next[slot] = SLOT_DONE;
+            state_next[slot] = SLOT_QUEUED;
           end else if (visit[slot] && unsent[slot] == 3'b000) begin
             if (age[slot] == 2'd2) begin
               state_next[slot] = SLOT_EXPIRED;
@@ -407,14 +422,15 @@ module fmr_tracker
             end
           end
         end
-        SLOT_DONE: begin
-          if (queue_select[slot]) begin
-            state_next[slot] = SLOT_QUEUED;
-          end
-        end
         SLOT_QUEUED: begin
           if (pop_select[slot]) begin
-            state_next[slot] = order_head_timed_out ? SLOT_QUARANTINE : SLOT_FREE;
+            state_next[slot] = SLOT_FREE;
+            age_next[slot] = 2'd0;
+          end
+        end
+        SLOT_TIMED_OUT: begin
+          if (pop_select[slot]) begin
+            state_next[slot] = SLOT_QUARANTINE;
             age_next[slot] = 2'd0;
           end
         end
@@ -443,9 +459,9 @@ module fmr_tracker
   // Each slot's registers are clocked only in a cycle in which something may change them: the
   // reset, the offer (a take), an issue record or a retry outcome for it, an ack judged for it,
   // an egress acceptance of one of its copies, the head of the completion order, the sweep's
-  // visit, and the states that leave on their own or on a priority pick (done, expired, and
-  // active with no ack left). The default branch of the update cannot be reached, since the
-  // eight states fill the three bits. Every term is a decode of registers.
+  // visit, and the expired state, which leaves on a priority pick. The default branch of the
+  // update cannot be reached, since the eight states fill the three bits. Every term is a
+  // decode of registers.
   logic [SLOTS-1:0] record_select;
   logic [SLOTS-1:0] decide_select;
   logic [SLOTS-1:0] head_select;
@@ -465,8 +481,7 @@ module fmr_tracker
                          || accept_select[2][slot] || accept_select[3][slot];
       judged_any[slot] = judged_select[0][slot] || judged_select[1][slot]
                          || judged_select[2][slot] || judged_select[3][slot];
-      self_select[slot] = state[slot] == SLOT_DONE || state[slot] == SLOT_EXPIRED
-                          || (state[slot] == SLOT_ACTIVE && pending[slot] == 3'b000);
+      self_select[slot] = state[slot] == SLOT_EXPIRED;
     end
   end
 
@@ -500,48 +515,87 @@ module fmr_tracker
   end
 
   // COMPLETION ORDER
-  // Complete slots join this queue one per cycle, lowest slot first among those waiting to
-  // join, and completions leave in queue order. A read or write that timed out for good joins
-  // straight from the retry decision, with its timeout flag.
-  logic [SLOTS-1:0]    done_slots;
-  logic [SLOTS-1:0]    done_first;
-  logic                order_full;
-  logic                timeout_push;
-  logic                done_push;
-  logic [6:0]          order_head;
-  logic [ORDER_BITS:0] order_count;
-  logic                order_pop;
+  // Slots join the completion order in the order in which they complete, and completions leave
+  // in queue order. A slot completed by acks or by a failed check joins from a register one
+  // cycle later, and a read or write that timed out for good joins straight from the retry
+  // decision, so it lines up behind the slots that completed a cycle before it. The queue holds
+  // every slot, so it never fills.
+  localparam int ORDER_PUSHES = 6;
 
+  logic [ORDER_PUSHES-1:0] order_push;
+  logic [6:0]              order_data [ORDER_PUSHES];
+  logic [4:0]              ready_valid;
+  logic [6:0]              ready_slot [5];
+  logic [3:0]              ack_completes;
+  logic                    timeout_push;
+  logic [6:0]              order_head;
+  logic [ORDER_BITS:0]     order_count;
+  logic                    order_pop;
+  logic [SLOTS-1:0]        timed_out_slots;
+
+  // Two acks that complete one slot together count once.
   always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      done_slots[slot] = state[slot] == SLOT_DONE;
+    for (int index = 0; index < 4; index++) begin
+      ack_completes[index] = (judged_select[index] & completes) != '0;
+      for (int other = 0; other < index; other++) begin
+        if (judged_hit[other] && judged_slot[other] == judged_slot[index]) begin
+          ack_completes[index] = 1'b0;
+        end
+      end
     end
   end
 
-  assign done_first = lowest_slot(done_slots);
-  assign order_full = order_count == (ORDER_BITS + 1)'(ORDER_DEPTH);
-  assign timeout_push = write_valid && !record.valid && !decide_found;
-  assign done_push = done_slots != '0 && !order_full && !timeout_push;
-  assign queue_select = done_first & {SLOTS{done_push}};
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      ready_valid <= '0;
+    end else begin
+      ready_valid <= {record.valid && write_ready, ack_completes};
+    end
+    for (int index = 0; index < 4; index++) begin
+      ready_slot[index] <= judged_slot[index];
+    end
+    ready_slot[4] <= record.slot;
+  end
 
-  fmr_fifo #(
-    .WIDTH (8),
-    .DEPTH (ORDER_DEPTH)
+  assign timeout_push = write_valid && !record.valid && write_ready;
+
+  always_comb begin
+    for (int index = 0; index < 5; index++) begin
+      order_push[index] = ready_valid[index];
+      order_data[index] = ready_slot[index];
+    end
+    order_push[5] = timeout_push;
+    order_data[5] = decide_slot;
+  end
+
+  fmr_order_queue #(
+    .WIDTH  (7),
+    .DEPTH  (SLOTS),
+    .PUSHES (ORDER_PUSHES),
+    .BANKS  (8)
   ) u_order (
     .clk       (clk),
     .reset     (reset_q),
     .scan_en   (scan_en),
-    .push      (timeout_push || done_push),
-    .push_data (timeout_push ? {1'b1, decide_slot} : {1'b0, encode_slot(done_first)}),
+    .push      (order_push),
+    .push_data (order_data),
     .pop       (order_pop),
-    .head      ({order_head_timed_out, order_head}),
+    .head      (order_head),
     .count     (order_count)
   );
 
+  always_comb begin
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      timed_out_slots[slot] = state[slot] == SLOT_TIMED_OUT;
+    end
+  end
+
+  assign order_head_timed_out = (head_select & timed_out_slots) != '0;
+
   // CONTEXT READ
   // An expired slot takes the read port ahead of a completion. One retry is in flight at a
-  // time, which is plenty for a sweep that expires at most one slot a cycle.
-  logic [SLOTS-1:0]         expired_slots;
+  // time and holds the port for about three cycles, so a burst of expiries waits here, and the
+  // sweep waits for it at the start of the next epoch.
   logic [SLOTS-1:0]         expired_first;
   logic                     start_retry;
   logic                     start_completion;
@@ -769,7 +823,7 @@ module fmr_tracker
 
   // REISSUE REQUEST
   always_comb begin
-    reissue_request.valid = decide_valid && decide_read && !record.valid && (decide_found || !order_full);
+    reissue_request.valid = decide_valid && decide_read && !record.valid;
     reissue_request.copy = decide_found;
     reissue_request.old_node = decide_old_node;
     reissue_request.new_node = decide_nodes[decide_replica];
@@ -786,8 +840,8 @@ module fmr_tracker
     reissue_request.entry.generation = decide_generation;
   end
 
-  assign retry_finish = decide_valid && !record.valid && (decide_found || !order_full)
-                        && (!decide_read || reissue_grant);
+  assign retry_finish = decide_valid && !record.valid && (!decide_read || reissue_grant);
+  assign retry_waiting = decide_valid;
 
   // COMPLETION PORT
   // A completion goes straight to the port register when nothing waits ahead of it. Only lane 0
@@ -875,7 +929,7 @@ module fmr_tracker
           assert (remote_error_next[slot] === remote_error[slot]);
         end
       end
-      assert (quiet_enable || quiet_count == 10'(QUIET_CYCLES));
+      assert (quiet_enable || quiet_count == QUIET_BITS'(QUIET_CYCLES));
       assert (decide_load || !(fetch_valid && fetch_retry));
     end
   end

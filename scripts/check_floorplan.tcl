@@ -79,8 +79,10 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set used [expr {($netlist_area + $macro_area) / $core_area}]
-verdict [expr {abs($used - $utilization) <= 0.01}] [format "utilization %.2f%% of the core (target %.0f%% +-1%%), %.2f%% with the repairs' cells" \
-    [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * ($used + $repair_area / $core_area)}]]
+set planned [expr {max($utilization, ($netlist_area + $macro_area) / $die_area_limit)}]
+verdict [expr {abs($used - $planned) <= 0.01}] [format "utilization %.2f%% of the core (planned %.2f%% +-1%%: %.0f%% or what the area limit of %.0f um2 leaves), %.2f%% with the repairs' cells" \
+    [expr {100 * $used}] [expr {100 * $planned}] [expr {100 * $utilization}] $die_area_limit [expr {100 * ($used + $repair_area / $core_area)}]]
+verdict [expr {$core_area <= $die_area_limit}] [format "core %.1f um2, area limit %.0f um2" $core_area $die_area_limit]
 verdict [expr {abs($height / $width / $aspect_ratio - 1) <= 0.01}] [format "outline %.3f x %.3f um, height over width %.3f (target %.2f)" \
     $width $height [expr {$height / $width}] $aspect_ratio]
 verdict [expr {$taps > 0}] "$taps tap cells"

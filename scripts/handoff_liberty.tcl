@@ -23,8 +23,8 @@ foreach mode $modes {
 }
 
 # HOLD EXCEPTIONS TO INTERNAL PINS
-# The model writer passes over a false path with -to, so a mode with one (capture: rst_n into the reset
-# synchronizer) gets a second model with those pins cut, from which its hold arcs are taken.
+# The model writer passes over a false path with -to, so a mode with one gets a second model with those pins
+# cut, from which its hold arcs are taken.
 foreach mode $modes {
     set channel [open $handoff/${design}_$mode.sdc]
     set text [string map [list "\\\n" " "] [read $channel]]

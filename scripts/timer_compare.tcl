@@ -18,7 +18,7 @@ if {![file isfile $::env(TIMER_COMPARE_DB)]} {
 read_db $::env(TIMER_COMPARE_DB)
 set ::clock_tree_built 1
 source [file join $root flow timing.tcl]
-load_shift_mode
+load_test_modes
 foreach {layer resistance} $top_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance
 }

@@ -4,7 +4,7 @@ module fmr_reset_x_tb;
 
   // RUN LENGTH
   localparam int RESET_CYCLES = 24;          // clk edges with rst_n low
-  localparam int CHECK_CYCLES = 1000;        // past the quiet time after the release
+  localparam int CHECK_CYCLES = 2500;        // past the quiet time of 2,304 cycles after the release
   localparam int FIRST_CHECKED_EDGE = 4;     // rst_n is low at edge 1, so ports are quiet from edge 4
   localparam int PRINT_LIMIT = 40;
 
