@@ -74,15 +74,12 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=config",
-      "+test=timeout",
+      "+test=timeout,reissue_starve",
       "+test=errors",
-      "+test=ordering",
-      "+test=reset +verilator+rand+reset+2",
+      "+test=ordering,completion_order",
+      "+test=reset,stale_ack +verilator+rand+reset+2",
       "+test=test_reset",
-      "+test=slots",
-      "+test=completion_order",
-      "+test=stale_ack",
-      "+test=reissue_starve"
+      "+test=slots"
     ]
   },
   "spec": "doc/interface.rst",

@@ -118,7 +118,7 @@ module fmr_tb;
     errors++;
     error_lines++;
     if (error_lines <= ERROR_PRINT_LIMIT) begin
-      $display("ERROR cycle %0d: %s", now, message);
+      $display("ERROR %s cycle %0d: %s", test_name, now, message);
     end
   endtask
 
@@ -129,7 +129,7 @@ module fmr_tb;
     age_order_errors++;
     errors++;
     if (age_order_errors <= 5) begin
-      $display("ERROR cycle %0d: %s", now, message);
+      $display("ERROR %s cycle %0d: %s", test_name, now, message);
     end
   endtask
 
@@ -544,7 +544,7 @@ module fmr_tb;
     order_errors++;
     errors++;
     if (order_errors <= 5) begin
-      $display("ERROR cycle %0d: %s", now, message);
+      $display("ERROR %s cycle %0d: %s", test_name, now, message);
     end
   endtask
 
@@ -3789,42 +3789,43 @@ module fmr_tb;
     end
   end
 
+  // TEST SEQUENCE
+  string test_names [$];
+  string failed_tests [$];
+  longint run_cycles;
+
+  function automatic string failed_list();
+    string text;
+    text = "";
+    foreach (failed_tests[index]) begin
+      text = {text, index == 0 ? "" : ", ", failed_tests[index]};
+    end
+    return text;
+  endfunction
+
   // WATCHDOG
-  // The main process sets the cycle count at time 0, before the first edge.
+  // The cycle count restarts at each test's power-on reset, so every test of a run has the whole budget.
   initial begin
     @(posedge clk);
     wait (now > WATCHDOG_CYCLES);
-    fail("watchdog: run exceeded its cycle budget");
-    $display("FIGURE cycles %0d", now);
+    fail("watchdog: test exceeded its cycle budget");
+    failed_tests.push_back(test_name);
+    $display("FIGURE cycles %0d", run_cycles + now);
+    $display("tests failed: %s", failed_list());
     $display("BENCH FAIL");
     $finish(0);
   end
 
-  // MAIN
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "random";
-    end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
-    end
-    if (!$value$plusargs("period_ns=%f", period_ns)) begin
-      period_ns = 1.0;
-    end
-    if (!$value$plusargs("trace_from=%d", trace_from)) begin
-      trace_from = -1;
-    end
-    if (!$value$plusargs("trace_to=%d", trace_to)) begin
-      trace_to = -2;
-    end
-    if (!$value$plusargs("case=%s", case_path)) begin
-      case_path = {"tests/cases/", test_name, ".hex"};
-    end
+  // RESET OF THE BENCH
+  // Every table, queue, counter and monitor state returns to its power-on
+  // value and the generator is reseeded, so that each test of a run sees the
+  // stimulus it gets alone. Tables in the design's SRAMs keep what the last
+  // test wrote, as they hold whatever they start with in a run of their own.
+  task automatic bench_reset();
     random_state = 64'h9e3779b97f4a7c15 ^ longint'(seed) * 64'hbf58476d1ce4e5b9;
     if (random_state == 0) begin
       random_state = 1;
     end
-    errors = 0;
     error_lines = 0;
     now = 0;
     picks_exact = 0;
@@ -3864,13 +3865,21 @@ module fmr_tb;
       request_taken[lane] = 0;
       completion_valid_since[lane] = -1;
       traffic_run[lane] = 0;
+      request_queue[lane].delete();
+      ready_order[lane].delete();
     end
     for (int stream = 0; stream < 4; stream++) begin
       ack_port_data[stream] = '0;
       ack_taken[stream] = 0;
       egress_valid_since[stream] = -1;
       egress_stall_until[stream] = 0;
+      ack_queue[stream].delete();
     end
+    held_acks.delete();
+    stale_acks.delete();
+    expiry_log.delete();
+    pre_reset_copies.delete();
+    phase_requests.delete();
     for (int node = 0; node < NODES; node++) begin
       running_count[node] = 0;
     end
@@ -3919,6 +3928,7 @@ module fmr_tb;
     old_ack_hook = 0;
     old_acks_sent = 0;
     old_acks_taken = 0;
+    sweep_cycle_boundary = 0;
     for (int index = 0; index < 8; index++) begin
       recent_writes[index] = 0;
     end
@@ -3926,53 +3936,121 @@ module fmr_tb;
       stream_sequence[stream] = 0;
     end
     pending_config_executed = 0;
+  endtask
+
+  // MAIN
+  // +test= names one test, or several separated by commas that run in turn. A
+  // +case= file then serves each of them.
+  initial begin
+    string list;
+    string case_override;
+    int start;
+    int errors_before;
+    if (!$value$plusargs("test=%s", list)) begin
+      list = "random";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.0;
+    end
+    if (!$value$plusargs("trace_from=%d", trace_from)) begin
+      trace_from = -1;
+    end
+    if (!$value$plusargs("trace_to=%d", trace_to)) begin
+      trace_to = -2;
+    end
+    if (!$value$plusargs("case=%s", case_override)) begin
+      case_override = "";
+    end
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list.getc(index) == ",") begin
+        if (index > start) begin
+          test_names.push_back(list.substr(start, index - 1));
+        end
+        start = index + 1;
+      end
+    end
+    test_name = test_names.size() > 0 ? test_names[0] : list;
+    errors = 0;
+    run_cycles = 0;
+    bench_reset();
     fork
       traffic_lane(0);
       traffic_lane(1);
     join_none
-    // Only the reset tests hold the power-on reset to the quiet time, so that
-    // every other test judges its own rules.
-    quiet_check = test_name == "reset" || test_name == "stale_ack";
-    power_on_reset();
+    if (test_names.size() == 0) begin
+      fail({"no test in +test=", list});
+    end
 
-    case (test_name)
-      "read_throughput": test_read_throughput();
-      "write_workload": test_write_workload();
-      "latency": test_latency();
-      "random": test_random();
-      "config": test_config();
-      "timeout": test_timeout();
-      "errors": test_errors();
-      "ordering": test_ordering();
-      "reset": test_reset();
-      "test_reset": test_test_reset();
-      "slots": test_slots();
-      "completion_order": test_completion_order();
-      "stale_ack": test_stale_ack();
-      "reissue_starve": test_reissue_starve();
-      default: fail({"unknown test ", test_name});
-    endcase
-    wait_idle(4000);
-    repeat (20) @(posedge clk);
-    check_same_address_order();
+    foreach (test_names[number]) begin
+      // A later test starts between a falling and a rising edge, as the first does at time 0.
+      if (number > 0) begin
+        @(negedge clk);
+        #(period_ns * 0.25);
+        reset_acted = 0;
+        run_cycles += now;
+        bench_reset();
+      end
+      test_name = test_names[number];
+      case_path = case_override != "" ? case_override : {"tests/cases/", test_name, ".hex"};
+      errors_before = errors;
+      // Only the reset tests hold the power-on reset to the quiet time, so that
+      // every other test judges its own rules.
+      quiet_check = test_name == "reset" || test_name == "stale_ack";
+      power_on_reset();
 
-    $display("summary: %0d same-address write pairs compared, %0d cross-lane age order breaks", same_address_pairs,
-             age_order_errors);
-    $display("summary: %0d of %0d paired requests taken on one edge", pairs_together, pairs_total);
-    $display("summary: %0d requests taken on a configuration packet's edge, %0d on the edge after",
-             config_edge_requests, config_next_edge_requests);
-    $display("summary: %0d late acks sent to reused slots, %0d slots reused after quarantine (closest %0d cycles after the bound)",
-             stale_acks_sent, quarantine_reuses, quarantine_margin);
-    $display("summary: %0d requests, %0d copies, %0d completions, %0d acks matched, %0d dropped, %0d near expiry",
-             request_count, egress_total, completions_total, matched_acks, dropped_acks, ambiguous_acks);
-    $display("summary: picks checked exactly %0d, within bounds %0d; worst first copy %0d, completion %0d cycles",
-             picks_exact, picks_bounded, max_first_copy_latency, max_completion_latency);
-    $display("FIGURE cycles %0d", now);
+      case (test_name)
+        "read_throughput": test_read_throughput();
+        "write_workload": test_write_workload();
+        "latency": test_latency();
+        "random": test_random();
+        "config": test_config();
+        "timeout": test_timeout();
+        "errors": test_errors();
+        "ordering": test_ordering();
+        "reset": test_reset();
+        "test_reset": test_test_reset();
+        "slots": test_slots();
+        "completion_order": test_completion_order();
+        "stale_ack": test_stale_ack();
+        "reissue_starve": test_reissue_starve();
+        default: fail({"unknown test ", test_name});
+      endcase
+      wait_idle(4000);
+      repeat (20) @(posedge clk);
+      check_same_address_order();
+
+      $display("summary: %0d same-address write pairs compared, %0d cross-lane age order breaks", same_address_pairs,
+               age_order_errors);
+      $display("summary: %0d of %0d paired requests taken on one edge", pairs_together, pairs_total);
+      $display("summary: %0d requests taken on a configuration packet's edge, %0d on the edge after",
+               config_edge_requests, config_next_edge_requests);
+      $display("summary: %0d late acks sent to reused slots, %0d slots reused after quarantine (closest %0d cycles after the bound)",
+               stale_acks_sent, quarantine_reuses, quarantine_margin);
+      $display("summary: %0d requests, %0d copies, %0d completions, %0d acks matched, %0d dropped, %0d near expiry",
+               request_count, egress_total, completions_total, matched_acks, dropped_acks, ambiguous_acks);
+      $display("summary: picks checked exactly %0d, within bounds %0d; worst first copy %0d, completion %0d cycles",
+               picks_exact, picks_bounded, max_first_copy_latency, max_completion_latency);
+      if (errors == errors_before) begin
+        $display("test %s: passed in %0d cycles", test_name, now);
+      end
+      else begin
+        $display("test %s: failed with %0d errors in %0d cycles", test_name, errors - errors_before, now);
+        failed_tests.push_back(test_name);
+      end
+    end
+
+    run_cycles += now;
+    $display("FIGURE cycles %0d", run_cycles);
     if (errors == 0) begin
       $display("BENCH PASS");
     end
     else begin
       $display("%0d errors", errors);
+      $display("tests failed: %s", failed_list());
       $display("BENCH FAIL");
     end
     $finish(0);
