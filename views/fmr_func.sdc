@@ -33,72 +33,72 @@ set_load 10 \
 
 # TEST CLOCK PORTS
 # The group clock generator runs on test_clk in every mode, and test_phase shows its state.
-set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -max 1000 \
+set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -max 1000 \
     [get_ports test_rst_n]
-set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -min 0 \
+set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -min 0 \
     [get_ports test_rst_n]
-set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -max 1000 \
+set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -max 1000 \
     [get_ports {test_phase[*]}]
-set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -min 0 \
+set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -min 0 \
     [get_ports {test_phase[*]}]
 
 # REQUESTS AND COMPLETIONS
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 400 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 400 \
     [get_ports {req0_tdata[*] req0_tvalid req1_tdata[*] req1_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {req0_tdata[*] req0_tvalid req1_tdata[*] req1_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 400 \
+set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 400 \
     [get_ports {req0_tready req1_tready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {req0_tready req1_tready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 400 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 400 \
     [get_ports {cpl0_tready cpl1_tready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {cpl0_tready cpl1_tready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 400 \
+set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 400 \
     [get_ports {cpl0_tdata[*] cpl0_tvalid cpl1_tdata[*] cpl1_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {cpl0_tdata[*] cpl0_tvalid cpl1_tdata[*] cpl1_tvalid}]
 
 # EGRESS
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 550 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 550 \
     [get_ports {egr0_tready egr1_tready egr2_tready egr3_tready}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {egr0_tready egr1_tready egr2_tready egr3_tready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 550 \
+set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 550 \
     [get_ports {egr0_tdata[*] egr0_tvalid egr1_tdata[*] egr1_tvalid egr2_tdata[*] egr2_tvalid egr3_tdata[*]
     egr3_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {egr0_tdata[*] egr0_tvalid egr1_tdata[*] egr1_tvalid egr2_tdata[*] egr2_tvalid egr3_tdata[*]
     egr3_tvalid}]
 
 # ACKS
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 500 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 500 \
     [get_ports {ack0_tdata[*] ack0_tvalid ack1_tdata[*] ack1_tvalid ack2_tdata[*] ack2_tvalid ack3_tdata[*]
     ack3_tvalid}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {ack0_tdata[*] ack0_tvalid ack1_tdata[*] ack1_tvalid ack2_tdata[*] ack2_tvalid ack3_tdata[*]
     ack3_tvalid}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 500 \
+set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 500 \
     [get_ports {ack0_tready ack1_tready ack2_tready ack3_tready}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {ack0_tready ack1_tready ack2_tready ack3_tready}]
 
 # SCAN PORTS
 # All chains run on clk in this mode.
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 400 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 400 \
     [get_ports {scan_en scan_in[*] test_mode}]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {scan_en scan_in[*] test_mode}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 400 \
+set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 400 \
     [get_ports {scan_out[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_output_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {scan_out[*]}]
 
 # RESET
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -max 400 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -max 400 \
     [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.generation[416]$_SDFFE_PP0P_/CLK}] -min 0 \
+set_input_delay -clock clk -reference_pin [get_pins {u_lane1_tracker.attempt[56]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports rst_n]
 
 # rst_n is asynchronous to clk and reaches only the two-flop synchronizer, whose bypass is off in

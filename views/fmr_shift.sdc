@@ -45,163 +45,163 @@ set_load 10 \
 
 # TEST CLOCK PORTS
 # The group clock generator runs on test_clk in every mode, and test_phase shows its state.
-set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -max 1000 \
+set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -max 1000 \
     [get_ports test_rst_n]
-set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -min 0 \
+set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -min 0 \
     [get_ports test_rst_n]
-set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -max 1000 \
+set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -max 1000 \
     [get_ports {test_phase[*]}]
-set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -min 0 \
+set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -min 0 \
     [get_ports {test_phase[*]}]
 
 # SCAN CHAINS
 # Chain c belongs to group c / 4.
 # The references are kept for one reading of this file only, so that a second reading, once the layout tool has a
 # scene for the mode, measures them again instead of keeping those of a reading that found no registers.
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_in[0]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_in[0]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_out[0]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_out[0]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_in[1]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_in[1]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_out[1]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_out[1]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_in[2]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_in[2]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_out[2]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_out[2]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_in[3]}]
-set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_in[3]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_out[3]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_out[3]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
-    -max 4000 [get_ports {scan_in[4]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
-    -min 0 [get_ports {scan_in[4]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] -max 4000 \
+    [get_ports {scan_in[4]}]
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] -min 0 \
+    [get_ports {scan_in[4]}]
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -max 4000 [get_ports {scan_out[4]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -min 0 [get_ports {scan_out[4]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
-    -max 4000 [get_ports {scan_in[5]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
-    -min 0 [get_ports {scan_in[5]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] -max 4000 \
+    [get_ports {scan_in[5]}]
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] -min 0 \
+    [get_ports {scan_in[5]}]
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -max 4000 [get_ports {scan_out[5]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -min 0 [get_ports {scan_out[5]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
-    -max 4000 [get_ports {scan_in[6]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
-    -min 0 [get_ports {scan_in[6]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] -max 4000 \
+    [get_ports {scan_in[6]}]
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] -min 0 \
+    [get_ports {scan_in[6]}]
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -max 4000 [get_ports {scan_out[6]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -min 0 [get_ports {scan_out[6]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
-    -max 4000 [get_ports {scan_in[7]}]
-set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
-    -min 0 [get_ports {scan_in[7]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] -max 4000 \
+    [get_ports {scan_in[7]}]
+set_input_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] -min 0 \
+    [get_ports {scan_in[7]}]
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -max 4000 [get_ports {scan_out[7]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -min 0 [get_ports {scan_out[7]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[1][202]$_DFFE_PP_/CLK}] -max 4000 \
-    [get_ports {scan_in[8]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[1][202]$_DFFE_PP_/CLK}] -min 0 \
-    [get_ports {scan_in[8]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_lane0_ingress.g_entry[0].u_entry.q[25]$_DFF_P_/CLK}] \
+    -max 4000 [get_ports {scan_in[8]}]
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_lane0_ingress.g_entry[0].u_entry.q[25]$_DFF_P_/CLK}] \
+    -min 0 [get_ports {scan_in[8]}]
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -max 4000 [get_ports {scan_out[8]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -min 0 [get_ports {scan_out[8]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[1][202]$_DFFE_PP_/CLK}] -max 4000 \
-    [get_ports {scan_in[9]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[1][202]$_DFFE_PP_/CLK}] -min 0 \
-    [get_ports {scan_in[9]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_lane0_ingress.g_entry[0].u_entry.q[25]$_DFF_P_/CLK}] \
+    -max 4000 [get_ports {scan_in[9]}]
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_lane0_ingress.g_entry[0].u_entry.q[25]$_DFF_P_/CLK}] \
+    -min 0 [get_ports {scan_in[9]}]
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -max 4000 [get_ports {scan_out[9]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -min 0 [get_ports {scan_out[9]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[1][202]$_DFFE_PP_/CLK}] -max 4000 \
-    [get_ports {scan_in[10]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[1][202]$_DFFE_PP_/CLK}] -min 0 \
-    [get_ports {scan_in[10]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_lane0_ingress.g_entry[0].u_entry.q[25]$_DFF_P_/CLK}] \
+    -max 4000 [get_ports {scan_in[10]}]
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_lane0_ingress.g_entry[0].u_entry.q[25]$_DFF_P_/CLK}] \
+    -min 0 [get_ports {scan_in[10]}]
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -max 4000 [get_ports {scan_out[10]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -min 0 [get_ports {scan_out[10]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[1][202]$_DFFE_PP_/CLK}] -max 4000 \
-    [get_ports {scan_in[11]}]
-set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_egress_xbar.window[1][202]$_DFFE_PP_/CLK}] -min 0 \
-    [get_ports {scan_in[11]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_lane0_ingress.g_entry[0].u_entry.q[25]$_DFF_P_/CLK}] \
+    -max 4000 [get_ports {scan_in[11]}]
+set_input_delay -clock shift_clk_2 -reference_pin [get_pins {u_lane0_ingress.g_entry[0].u_entry.q[25]$_DFF_P_/CLK}] \
+    -min 0 [get_ports {scan_in[11]}]
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -max 4000 [get_ports {scan_out[11]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.unsent[278]$_SDFF_PP0_/CLK}] \
     -min 0 [get_ports {scan_out[11]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[287]$_DFFE_PP_/CLK}] -max 4000 \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[923]$_DFFE_PP_/CLK}] -max 4000 \
     [get_ports {scan_in[12]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[287]$_DFFE_PP_/CLK}] -min 0 \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[923]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {scan_in[12]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_out[12]}]
-set_output_delay -clock shift_clk_1 -reference_pin [get_pins {u_lane1_tracker.pending[33]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_out[12]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[287]$_DFFE_PP_/CLK}] -max 4000 \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[923]$_DFFE_PP_/CLK}] -max 4000 \
     [get_ports {scan_in[13]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[287]$_DFFE_PP_/CLK}] -min 0 \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[923]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {scan_in[13]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_out[13]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_out[13]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[287]$_DFFE_PP_/CLK}] -max 4000 \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[923]$_DFFE_PP_/CLK}] -max 4000 \
     [get_ports {scan_in[14]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[287]$_DFFE_PP_/CLK}] -min 0 \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[923]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {scan_in[14]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_out[14]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_out[14]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[287]$_DFFE_PP_/CLK}] -max 4000 \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[923]$_DFFE_PP_/CLK}] -max 4000 \
     [get_ports {scan_in[15]}]
-set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[287]$_DFFE_PP_/CLK}] -min 0 \
+set_input_delay -clock shift_clk_3 -reference_pin [get_pins {u_egress_xbar.queues[923]$_DFFE_PP_/CLK}] -min 0 \
     [get_ports {scan_in[15]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -max 4000 [get_ports {scan_out[15]}]
-set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.pending[122]$_SDFFE_PP0P_/CLK}] \
+set_output_delay -clock shift_clk_0 -reference_pin [get_pins {u_lane0_tracker.u_order.g_bank[6].g_row[0].u_entry.q[4]$_DFF_P_/CLK}] \
     -min 0 [get_ports {scan_out[15]}]
 
 # FUNCTIONAL PORTS AND RESET
 # The outputs change with the group that drives them and are timed against test_clk.
-set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -max 1000 \
+set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -max 1000 \
     [get_ports {ack0_tdata[*] ack0_tvalid ack1_tdata[*] ack1_tvalid ack2_tdata[*] ack2_tvalid ack3_tdata[*]
     ack3_tvalid cpl0_tready cpl1_tready egr0_tready egr1_tready egr2_tready egr3_tready req0_tdata[*]
     req0_tvalid req1_tdata[*] req1_tvalid rst_n scan_en test_mode}]
-set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -min 0 \
+set_input_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -min 0 \
     [get_ports {ack0_tdata[*] ack0_tvalid ack1_tdata[*] ack1_tvalid ack2_tdata[*] ack2_tvalid ack3_tdata[*]
     ack3_tvalid cpl0_tready cpl1_tready egr0_tready egr1_tready egr2_tready egr3_tready req0_tdata[*]
     req0_tvalid req1_tdata[*] req1_tvalid rst_n scan_en test_mode}]
-set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -max 1000 \
+set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -max 1000 \
     [get_ports {ack0_tready ack1_tready ack2_tready ack3_tready cpl0_tdata[*] cpl0_tvalid cpl1_tdata[*] cpl1_tvalid
     egr0_tdata[*] egr0_tvalid egr1_tdata[*] egr1_tvalid egr2_tdata[*] egr2_tvalid egr3_tdata[*]
     egr3_tvalid req0_tready req1_tready}]
-set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[2]$_DFF_P_/CLK}] -min 0 \
+set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_next[3]$_DFF_P_/CLK}] -min 0 \
     [get_ports {ack0_tready ack1_tready ack2_tready ack3_tready cpl0_tdata[*] cpl0_tvalid cpl1_tdata[*] cpl1_tvalid
     egr0_tdata[*] egr0_tvalid egr1_tdata[*] egr1_tvalid egr2_tdata[*] egr2_tvalid egr3_tdata[*]
     egr3_tvalid req0_tready req1_tready}]
@@ -209,9 +209,7 @@ set_output_delay -clock test_clk -reference_pin [get_pins {u_test_clocks.pulse_n
 # The tester holds the functional inputs and rst_n still while the chains shift, and scan_en = 1
 # makes every flop take its scan input, so these inputs are bounded as asynchronous ones, within
 # one shift period and without a hold check that would only cost hold buffers. The tester changes
-# them only between shift operations, which start at least one shift period apart. rst_n passes
-# the reset bypass in test mode and reaches the masked ready and valid outputs through the reset
-# tree, which takes more than the 500 ps that one test_clk period leaves beside the port budgets.
+# them only between shift operations, which start at least one shift period apart.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {ack0_tdata[*] ack0_tvalid ack1_tdata[*] ack1_tvalid ack2_tdata[*] ack2_tvalid ack3_tdata[*]
     ack3_tvalid cpl0_tready cpl1_tready egr0_tready egr1_tready egr2_tready egr3_tready req0_tdata[*]
     req0_tvalid req1_tdata[*] req1_tvalid rst_n}]
