@@ -34,8 +34,10 @@ that part of it has not run or has failed.
        drops acks and allocates nothing for 2,304 cycles, the timeout interval at the largest legal epoch length, so
        an ack of a copy sent before the reset is dropped whatever epoch length was in force.
      - Message model with slot reuse and reset. ``+test=timeout`` (late ack after reuse, duplicate ack).
-       ``+test=reset`` (acks held across ``rst_n``)
-     - passes: message model, and ``+test=timeout`` and ``+test=reset`` at d3c2f01
+       ``+test=reset`` (acks held across ``rst_n``). ``+test=stale_ack`` (``E`` = 768, 240 requests in flight at
+       ``rst_n``, their acks replayed after it)
+     - passes: message model at d3c2f01; ``+test=timeout``, ``+test=reset`` and ``+test=stale_ack`` at 1482097
+       (run repair-1), where ``reqN_tready`` first rises at ``r + 2,308``
    * - 2
      - A timeout and the last ack of one slot both take effect. In cycle c the sweep sees slot s expired on its
        registered bits while the last ack clears them. The reissue goes out, the completion returns, the slot is

@@ -708,11 +708,56 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - passes (exit 0) in 1,173 s
 
+   * - electrical-9
+     - ce75921, final-9 rebuilt with ``make final THREADS=8`` into an empty build folder on a new machine
+     - ``signoff run --only parasitics,electrical`` out of tree, and a probe of the failing net in the flow's timer
+       and in OpenSTA
+     - 
+     - 
+     - 
+     - 
+     - 
+     - electrical fails on the same six pins as partial-9 (``rebuffer841/A`` 0.3368 ns, at most 0.32). They are the
+       loads of ``net465`` in the buffer tree of ``scan_en``, which is a constant in every mode, so the flow's timer
+       gives the tree no slew (``final-10.rst``)
+   * - tests-1
+     - 70b04c0 (bench tests on the RTL of release 1.1)
+     - ``signoff run --only bench`` and the simulator, out of tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``completion_order``, ``stale_ack``, ``reissue_starve`` and the updated ``reset`` fail for the reasons of
+       their pending rows; the eleven other runs pass (``final-10.rst``)
+   * - repair-1
+     - working tree of 1482097 (the RTL repairs), later with 87498f3's bench of 12 runs
+     - ``signoff run --only bench``, then ``--only design,bench`` and ``--only lock,design,bench,coverage,mutants``,
+       out of tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - every bench run passes, the four new or updated tests included; 2.000 requests and 4.000 write copies a cycle,
+       latencies 10 and 6; coverage passes; mutants 100%, control 80% (16 of 20); with 15 runs the design check
+       failed on its limit of 12 runs, and passes with 87498f3
+   * - final-10
+     - 1482097 (inputs of the flow; views committed in 99689af)
+     - final, project checks (checks-10), views
+     - +21.6
+     - 0
+     - +12.1 (func, shift and capture)
+     - 899 and 750
+     - 0
+     - 105,529 / 15,986.6 at synthesis; outline 150.984 x 211.680 um at 54.3%; 5,209 hold buffers (2.14%);
+       1,156,221 um (``final-10.rst``)
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``final-4.rst``,
 ``signoff-4.rst``, ``release-1.rst``, ``power-1.rst``, ``final-5.rst`` (with the floorplan trials exp-guides-1 to -7),
 ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``wire-1.rst``, ``nofence-1.rst``,
-``congestion-1.rst``, ``release-2.rst``, ``timer-1.rst``, ``rows.rst`` (rows-1 to rows-16, spares-1 and stitch-1), ``final-8.rst`` (final-7 to final-9).
+``congestion-1.rst``, ``release-2.rst``, ``timer-1.rst``, ``rows.rst`` (rows-1 to rows-16, spares-1 and stitch-1), ``final-8.rst`` (final-7 to final-9), ``final-10.rst``
+(electrical-9, tests-1, repair-1 and final-10).
 The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
-final-6 and final-9 (placement by unit, routed layout, global-route congestion), final-8's placement and congestion are in ``images/``, with final-5's
+final-6, final-9 and final-10 (placement by unit, routed layout, global-route congestion), final-8's placement and congestion are in ``images/``, with final-5's
 congestion map, nofence-1's placement by unit and the placement and congestion of rows-1, rows-2, rows-3, rows-7 and
 rows-10.
