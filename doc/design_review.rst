@@ -207,8 +207,8 @@ that part of it has not run or has failed.
      - low
      - No design change. The early write shows only to a read of the same word at the next edge. Word 0 is written
        only for the slot of the issue record, which is reserved, and read only for an expired slot or the head of
-       the completion queue, which is queued. A slot has one state, so the two addresses differ in every
-       cycle. Word 1 is also written for a retrying slot, which is neither expired nor queued.
+       the completion order, which is queued or timed out. A slot has one state, so the two addresses differ in
+       every cycle. Word 1 is also written for a retrying slot, which is none of these.
      - Timing analysis of the gate's clock edge. No bench run can reach it
      - open: listed as the one survivor of sign-off's mutant check in signoff-4
    * - 21
