@@ -752,11 +752,40 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 0
      - 105,529 / 15,986.6 at synthesis; outline 150.984 x 211.680 um at 54.3%; 5,209 hold buffers (2.14%);
        1,156,221 um (``final-10.rst``)
+   * - ci-14
+     - e700e79, clean clone, empty HOME, no copy of the locked files beside it, beside signoff-8
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (exit 0) in 1,053 s; design 14 of 14 with the bench's 12 runs, bench, coverage, mutants (control
+       survivors 92, 94, 102 and 105), placement, sdc, constrained and exceptions pass
+   * - power-4
+     - 99689af, layout of final-10, beside signoff-8
+     - ``signoff run signoff/fmr.toml --only power -D workload=latency -j 1`` out of tree
+     - 
+     - 
+     - 
+     - 
+     - 
+     - light load (latency run) 12.542 mW, against 11.155 mW on final-6 (power-3)
+   * - signoff-8
+     - 99689af, layout of final-10 (flow inputs of 1482097) in the working repository
+     - ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=2``, from 06:13
+     - +30.5 (sign-off, func SS)
+     - 0
+     - +12.3 (sign-off, FF)
+     - 899 and 750
+     - 0
+     - SIGNOFF PASS, 29 passed (report.json), lock passed; 4 h 4 min with the project checks, which passed; memory
+       peak 30.1 GB beside ci-14 and power-4; 39.27 mW; ``rst_n`` capture hold +16.8 ps at FF (``signoff-8.rst``)
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``final-4.rst``,
 ``signoff-4.rst``, ``release-1.rst``, ``power-1.rst``, ``final-5.rst`` (with the floorplan trials exp-guides-1 to -7),
 ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``wire-1.rst``, ``nofence-1.rst``,
 ``congestion-1.rst``, ``release-2.rst``, ``timer-1.rst``, ``rows.rst`` (rows-1 to rows-16, spares-1 and stitch-1), ``final-8.rst`` (final-7 to final-9), ``final-10.rst``
-(electrical-9, tests-1, repair-1 and final-10).
+(electrical-9, tests-1, repair-1 and final-10), ``signoff-8.rst``.
 The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
 final-6, final-9 and final-10 (placement by unit, routed layout, global-route congestion), final-8's placement and congestion are in ``images/``, with final-5's
 congestion map, nofence-1's placement by unit and the placement and congestion of rows-1, rows-2, rows-3, rows-7 and

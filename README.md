@@ -4,89 +4,84 @@ The far-memory address router of the disaggregation NIC: one flat ASAP7 block (`
 requests on two 128-bit lanes, maps each far address through a sorted range table of 16 entries to a memory node,
 steers reads to the least-loaded healthy replica and fans writes out to up to three replicas, sends transport
 descriptors on four streams, and tracks every request until its acknowledgments return. It holds ten SRAM macros and
-about 102,000 cells, with scan in 16 chains on four staggered shift clocks.
+about 106,000 cells, with scan in 16 chains on four staggered shift clocks.
 
 <img src="doc/images/fmr_layout.png" width="420" alt="placed cells of fmr by unit">
 
-The placed cells of run final-9 by unit, without wires (`make run-pictures LAYOUT_RUN=final-9` at fd373e6): the
-node-group SRAM at the west end of each macro row and the context register files at the east, lane 0's tracker in the
-south band between them, lane 1's in the north band, the crossbar at the east edge between the lanes and replica
-steering west of it, with the monitor keep-out at 40% of the width and 60% of the height. The routed layout and the
-global-route congestion of the same run are in `runs/images/`.
+The placed cells of run final-10 by unit, without wires (`make run-pictures LAYOUT_RUN=final-10` at 3810313, on the
+layout built from 1482097): the node-group SRAM at the west end of each macro row and the context register files at
+the east, lane 0's tracker in the south band between them, lane 1's in the north band, the crossbar at the east edge
+between the lanes and replica steering west of it, with the monitor keep-out at 40% of the width and 60% of the
+height. The routed layout and the global-route congestion of the same run are in `runs/images/`.
 
-**Status: release 1.1 is commit f30ef54, signed off (run release-2); release 1.0 is commit 4000a85 (release-1).
-Release 1.2, the next layout of the same function, is in progress: its layout final-9 (fd373e6) passes the project
-checks and 15 of the 16 checks of the partial sign-off partial-9, failing electrical on six slews; the fix, the whole
-recorded sign-off and the release run are still to come.**
+**Status: release 1.1 is commit f30ef54, signed off (run release-2). The tracker repairs (1482097) and their layout
+final-10 passed the whole recorded sign-off signoff-8 at 99689af: `SIGNOFF PASS fmr: 29 passed; not applicable:
+frozen, antenna, levels, faults, record`. The release run of this design from a clean clone with the locked files
+beside it has not run yet, so it is not a release.**
 
 - Release 1.0 (`doc/release.rst`): run release-1 printed `SIGNOFF PASS fmr: 30 passed`.
 - Release 1.1 gates the register clocks for power. Its layout is final-6 (RTL at 4e5e64b). signoff-7 printed
-  `SIGNOFF PASS fmr: 29 passed` with `--record` at 45.00 mW (`runs/signoff-7.rst`, `runs/signoff.csv`), and
-  release-2 from a clean clone of f30ef54 printed `SIGNOFF PASS fmr: 29 passed` with the record check 23 of 23, in
-  4 h 28 min at a memory peak of 19.5 GB (`runs/release-2.rst`).
-- Release 1.2 answers the review of 1.1: macro rows chosen from the wires between units and macros and judged at
-  global route (`runs/rows.rst`), the flow timed with sign-off's clock references (runs timer-1 and final-8), 88
-  clusters of spare cells for metal-only changes, and the plan and README cleaned of run history. Its layout is
-  final-9 (`runs/final-8.rst`, final-7 to final-9). `signoff run --only` on final-9 (partial-9, out of tree) passed
-  size, placement, structure, grid, lvs, equiv, macros, power, ir, parasitics, slack, corners, routing, drc and
-  gatesim, and failed electrical: six repair-buffer inputs on one net at up to 0.337 ns of slew against 0.32 ns,
-  which the flow reads at 145 ps. Not run there were the constraint audits (clocks, sdc, constrained, exceptions),
-  the function checks, rtl, crossings, rebuilt, goals and record. final-8 (bae145a) passed all 16 (partial-8) but
-  drew 45.40 mW. Commits after fd373e6 change documents, views and one comment in the flow settings, so the next
-  build redoes the layout from the floorplan with the same inputs otherwise.
+  `SIGNOFF PASS fmr: 29 passed` with `--record`, and release-2 from a clean clone of f30ef54 printed the same with
+  the record check 23 of 23 (`runs/release-2.rst`).
+- The release 1.2 layout work (macro rows judged at global route, the flow timed with sign-off's references, spare
+  cells) is in final-7 to final-9 (`runs/rows.rst`, `runs/final-8.rst`) and is carried into final-10.
+- signoff-8 ran `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=2` in the working repository from 06:13 to
+  10:17 (4 h 4 min, project checks included, which passed), beside CI and a light-load power run; the machine's used
+  memory peaked at 30.1 GB. `runs/signoff.csv` holds its record and `runs/signoff-8.rst` an excerpt.
 
-Closed in the release 1.2 work, each on final-9 at fd373e6 unless named: the macro rows chosen from the wires and
-judged at global route (rows-1 to rows-16), the flow's hold repair timed with sign-off's references (timer-1 on
-final-6; final-8 at bae145a), spare cells in netlist, layout and views with their check (checks-9, partial-9 size,
-lvs, equiv, drc and gatesim), setup of at least +20 ps at SS (+27.4 ps, partial-9), hold in every mode, power at most
-45.00 mW (44.67 mW, partial-9), IR of both loads, DRC, LVS, equivalence and the four-state reset run, the plan and
-README findings, and CI (ci-13 at 7e7bf73). Open: see Open below.
+## RTL changes since release 1.1
 
-## RTL freeze
+Commit 1482097 repairs the completion tracker, with a test for each fault (70b04c0, folded into the bench's twelve
+runs in 87498f3):
 
-Release 1.1 changes the frozen RTL for power, with the reason in the plan's section on register clock gating: 379
-clock gates on the register banks that hold their value in most cycles, with no change at the ports. Synthesis gives
-101,690 cells (14,455 registers) and 15,184.9 um2 (synthesis of final-6 at 4e5e64b), against 101,845 cells and
-15,071.7 um2 in release 1.0.
-The gates and their enables add cells, and the banks that now load on a gated clock lose their hold multiplexers.
-The outline follows the netlist: 150.336 x 210.600 um (31,660.8 um2, ratio 1.4009; final-6), within the locked
-goals.
+- Completions leave in the order in which their slots became ready. Slots join a queue of 128 slot numbers per lane
+  (`fmr_order_queue`, up to six joins a cycle) in the cycle after they complete, where before they joined one a cycle,
+  lowest slot first, and a ready completion could wait without bound. Expired slots take the context read port in
+  the order in which they expired, because the sweep waits at the start of an epoch while an expiry waits.
+- After `rst_n` each tracker drops acks and allocates nothing for 2,304 cycles, the timeout interval at the largest
+  epoch length, instead of 768, so an ack of a copy sent before the reset never completes a new request.
+  `reqN_tready` first rises at `r + 2,308`.
+- While a retry decision waits, neither lane takes a row credit, so a timed-out read's reissue is no longer starved
+  by new requests on a full stream.
+- The capture-mode hold check from `rst_n` into the reset synchronizer's first stage is restored; the flow repairs
+  hold in the capture mode too.
 
-Release 1.0 froze the RTL at commit 6d147a4, where the range table went from 24 to 16 entries and two assertions came
-to wait for the reset (`runs/final-4.rst` gives the reasons and that layout's outline). From the freeze on, an RTL
-change needs a reason from a report, a review finding or a failing test.
+Synthesis gives 105,529 cells (16,093 registers) and 15,986.6 um2, against 101,690 cells and 15,184.9 um2 in release
+1.1. At the specification's 52% utilization the outline would exceed the locked die-area limit of 31,961 um2, so the
+floorplan holds it at the limit (150.984 x 211.680 um) and the netlist fills 54.3% (`signoff/pending`, row
+`utilization`). final-10 is a new run of the whole flow; no ECO or metal-only change was made, so no such script or
+patch is left out of the build. The RTL was frozen for release 1.0 at 6d147a4 (`runs/final-4.rst`); since then an
+RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
-Each figure names its run (see `runs/runs.rst`). The release 1.1 column gives signoff-7, the whole recorded sign-off of
-final-6 at 0224e12, unless a row names another run; release-2 at f30ef54 gave the same figures. The release 1.2
-column gives final-9 at fd373e6: the flow's own figures, the project checks (checks-9) and the partial sign-off
-partial-9, unless a row names another run. Figures of the release 1.2 column wait for the whole sign-off where they
-say so. Release 1.0's figures are in `doc/release.rst`.
+Each figure names its run (see `runs/runs.rst`). The release 1.1 column gives signoff-7, the whole recorded sign-off
+of final-6 at 0224e12, unless a row names another run; release-2 at f30ef54 gave the same figures. The final-10
+column gives signoff-8, the whole recorded sign-off of final-10 at 99689af, and the project checks checks-10, unless
+a row names another run. Release 1.0's figures are in `doc/release.rst`.
 
-| target | specification | release 1.1 (signoff-7, final-6) | release 1.2 (final-9 at fd373e6) |
+| target | specification | release 1.1 (signoff-7, final-6) | final-10 (signoff-8 at 99689af) |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture; 1.2 aim at least +20 ps | worst +5.4 ps (func, a scan input); worst functional end +22.0 ps; shift +838, capture +783 ps | worst +27.4 ps (func, a read-back register of lane 0's tracker from `cpl0_tready`); worst scan port path +184.2 ps; shift +806.9, capture +721.9 ps (partial-9) |
-| Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +9.6 ps | worst +11.9 ps in every mode (partial-9) |
-| Hold-fix buffers | under 8% of cell area; 1.2 aim 1.57% | 6,135, 2.66% | 4,647, 1.99% (checks-9; best 1.79% in final-7 at 146eb2a): aim missed, paths named in `signoff/pending` |
-| Global route over the reduced capacity | 1.2 aim: no edge, before and after repair | 2,845 and 3,683 edges | 1,055 and 740 edges, all with free tracks (best 293 and 197 in final-8 at bae145a): aim missed (`runs/rows.rst`) |
-| Routed wire | 1.2 aim at most 1,091,000 um | 1,212,394 um | 1,156,497 um, 4.6% below 1.1: aim missed |
-| Power, triple-write workload, func, TT | at most 45.00 mW (1.2) | 45.00 mW | 44.67 mW (partial-9; final-8 at bae145a drew 45.40 mW with the spare flops on the group clocks) |
-| Power, light load (latency run) | given beside the aim | 11.155 mW (power-3) | not yet run on final-9 |
-| Spare cells | grid of at most 25 um, about 1% of cell area | none | 88 clusters of 17 cells on 18.8 x 19.2 um, 1,496 cells, 175.8 um2 (1.1%); `make spare-check` passes and fails on its broken case |
-| Port budgets, uncertainty, derates | as specified, every mode | sdc 30, constrained 26, exceptions pass | in the whole sign-off to come |
-| Clocks at the port registers | within 5% of the period of their mean | within 24.9 ps (limit 50) | in the whole sign-off to come |
-| Read throughput, write copies, latencies | 2.0 requests, 4.0 copies per cycle; 12 and 6 cycles | 2.000, 4.000; 10 and 6 | RTL unchanged; bench in the whole sign-off to come |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.81%, 98.48%; 30 of 30, control 16 of 20 | RTL and bench unchanged; the four control survivors stay listed |
-| Cells at synthesis | 1.5 times the locked 100,000 | 101,690 | 101,690 (same synthesis); size passes (partial-9) |
-| Outline | ratio 1.39 to 1.41, at most 31,961 um2, 52% | 150.336 x 210.600 um | the same outline; the netlist fills 52%, the spares 0.6% more (floorplan check, checks-9) |
-| Keep-out and monitor access | 25 um square, 2 um halo | pass | pass (`make floorplan-check`, checks-9) |
-| Pins and layers | as specified | pass | pass (checks-9) |
-| Scan | 16 chains within 5%, lockup latches | 903 and 904 flops, 9 latches | 903 and 904 flops, 9 latches; shift simulation passes (checks-9) |
-| IR drop, both loads | 3% per rail at 1.25 times | 2.51% func, 1.01% shift | 2.51% func, 1.01% shift at SS, 1.25 times (checks-9); sign-off's ir 1.20% at 1.0 times (partial-9) |
-| SLVT share | at most 25% | 0% | 0% (checks-9) |
-| DRC, LVS, equivalence, gatesim, four-state reset | as specified | pass | DRC, LVS, equiv, gatesim pass (partial-9); four-state reset run passes on the final netlist (checks-9); electrical fails on six slews (partial-9), open |
-| Hand-off views | built and read back | rebuilt 9 of 9; read-back within 2.65 ps | read-back check passes (checks-9); views of final-9 committed |
+| Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture | worst +5.4 ps (func, a scan input); shift +838, capture +783 ps | worst +30.5 ps (func); shift +816.7, capture +775.9 ps |
+| Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +9.6 ps | worst +12.3 ps in every mode; `rst_n` into the reset synchronizer in capture +16.8 ps at FF, with no exception |
+| Hold-fix buffers | under 8% of cell area | 6,135, 2.66% | 5,209, 2.14% (checks-10) |
+| Power, triple-write workload, func, TT | reported | 45.00 mW | 39.27 mW |
+| Power, light load (latency run) | reported | 11.155 mW (power-3) | 12.542 mW (power-4) |
+| Port budgets, uncertainty, derates | as specified, every mode | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass; 10 exceptions |
+| Clocks at the port registers | within 5% of the period of their mean | within 24.9 ps | port skew 18.4 ps, clock skew 42.7 ps, clock slew 28.1 ps |
+| Read throughput, write copies, latencies | 2.0 requests, 4.0 copies per cycle; 12 and 6 cycles | 2.000, 4.000; 10 and 6 | 2.000, 4.000; 10 and 6 |
+| Completion order, quiet time, reissues | interface, Completion status, `rst_n`, Timeout and reissue | tests failed (tests-1) | `completion_order`, `stale_ack`, `reissue_starve` pass; `reqN_tready` first high at r + 2,308 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 99.81%, 98.48%; 30 of 30, control 16 of 20 | 99.82%, 98.54%; 100%, control 80% (16 of 20) |
+| Cells at synthesis | 1.5 times the locked 100,000 | 101,690 | 105,519 (sign-off's count); size passes |
+| Outline | ratio 1.39 to 1.41, at most 31,961 um2, 52% | 150.336 x 210.600 um, 52% | 150.984 x 211.680 um (31,960.3 um2, ratio 1.402), 54.3%: utilization missed, listed |
+| Keep-out and monitor access | 25 um square, 2 um halo | pass | pass (checks-10) |
+| Scan | 16 chains within 5%, lockup latches | 903 and 904 flops, 9 latches | 1,005 and 1,006 flops, 9 latches; shift simulation passes (checks-10) |
+| IR drop, both loads | 3% per rail at 1.25 times | 2.51% func, 1.01% shift | 2.48% func, 0.97% shift at SS, 1.25 times (checks-10); sign-off's ir 1.01% at 1.0 times |
+| SLVT share | at most 25% | 0% | 0% (checks-10) |
+| DRC, LVS, equivalence, gatesim, four-state reset | as specified | pass | pass; electrical passes; four-state reset passes on RTL and netlists (checks-10) |
+| Hand-off views | built and read back | rebuilt 9 of 9 | rebuilt passes; read-back within 5.21 ps (checks-10) |
+| Routed wire | reported | 1,212,394 um | 1,156,221 um |
+| Spare cells | about 1% of cell area, grid of at most 25 um | none | 88 clusters, 1,496 cells (`make spare-check`, checks-10) |
 
 ## Using it
 
@@ -126,24 +121,29 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 ## Open
 
-Release 1.1 is released (f30ef54, run release-2). Release 1.2 is in progress; what stands open, each with a pointer to
-its record (the aims also in `signoff/pending`):
+What stands open, each with a pointer to its record (the aims also in `signoff/pending`):
 
-- Electrical on final-9: six repair-buffer inputs on one net at up to 0.337 ns of slew against 0.32 ns at SS, which
-  the flow reads at 145 ps; to be fixed in the routed repair and checked (`runs/final-8.rst`).
-- The whole recorded sign-off of the release 1.2 layout, with its constraint audits, and the release run from a clean
-  clone with the locked files beside it, have not run yet.
-- Global route over the reduced capacity: 1,055 and 740 edges in final-9 (best 293 and 197 in final-8), at the context
-  register files' pin edges and in the trackers' bands; sixteen arrangements and settings tried (`runs/rows.rst`).
-- Routed wire 1,156,497 um against the aim of 1,091,000, and hold buffers at 1.99% of cell area against 1.57%, with
-  the paths that need them named in `signoff/pending` (`runs/final-8.rst`).
-- The flow's timer reads output paths 45 ps more pessimistic than sign-off in setup and 17 to 20 ps in hold, so
-  outputs take repair that sign-off does not need; the cause is not traced (`runs/final-8.rst`, `runs/timer-1.rst`).
-- The plan's shift schedule, IR budget and power figures are still those of final-6.
-- Mutants, listed and unchanged: signoff-7's four control survivors, `rtl/fmr_egress_xbar.sv` lines 328 and 338 and
-  `rtl/fmr_tracker.sv` line 382, and signoff-4's context-regfile clock mutant. Their tests come with the next change
-  of function, since the bench is locked until then (`runs/signoff-7.rst`).
+- The release run of the repaired design from a clean clone with the locked files beside it has not run yet, so
+  there is no release after 1.1 and `doc/release.rst` has no section for it.
+- Utilization: 54.3% against the specification's 52%, because the locked die-area limit, set from the release 1.1
+  netlist, leaves no room for the 802 um2 that the completion order adds (`signoff/pending`, `runs/final-10.rst`).
+- The flow does not see slews on the `scan_en` buffer tree, which is a constant in every mode of its timer; final-9
+  failed sign-off's electrical check on six pins of that tree. final-10 has no slew over its limit, by sign-off's check
+  in signoff-8 and by a probe on the flow's SPEF (`runs/final-10.rst`).
+- The aims of the release 1.2 layout work, not part of the tracker repairs: global route over the reduced capacity
+  (899 and 750 edges in final-10), routed wire 1,156,221 um against 1,091,000, hold buffers at 2.14% of cell area
+  against 1.57% (`signoff/pending`, `runs/rows.rst`, `runs/final-8.rst`).
+- The flow's timer reads output paths 45 ps more pessimistic than sign-off in setup and 17 to 20 ps in hold on
+  final-8; the cause is not traced (`runs/final-8.rst`, `runs/timer-1.rst`).
+- Mutants that survive, listed and unchanged: four control mutants of sign-off's mutant check,
+  `rtl/fmr_egress_xbar.sv` lines 328 (two) and 338 and `rtl/fmr_tracker.sv` line 397, and signoff-4's
+  context-regfile clock mutant.
+- The `stale_ack` test's second phase, which returns old acks for new copies with equal fields, finds no such copy on
+  the repaired design, since no new copy leaves within 2,304 cycles of the reset; the test still fails on a quiet
+  time of 768 cycles (`runs/final-10.rst`).
+- The expiry work-off bound of the interface (a retry every three to five cycles per lane, so 5k cycles for a burst
+  of k) comes from the bench's measured gaps, not from a proof.
 - From release 1.0: the cell count is about twice the planned 50,000; sign-off's size check passes against the locked
   100,000 (`doc/release.rst`).
-- CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-13 on 7e7bf73 in 1,173 s (`runs/runs.rst`).
+- CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-14 on e700e79 in 1,053 s (`runs/runs.rst`).
 - No run is going on at the end of this session.
