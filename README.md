@@ -46,8 +46,8 @@ runs in 87498f3):
 - The capture-mode hold check from `rst_n` into the reset synchronizer's first stage is restored; the flow repairs
   hold in the capture mode too.
 
-Synthesis gives 105,529 cells (16,093 registers) and 15,986.6 um2, against 101,690 cells and 15,184.9 um2 in release
-1.1. At the specification's 52% utilization the outline would exceed the locked die-area limit of 31,961 um2, so the
+Synthesis of final-10 (1482097) gives 105,529 cells (16,093 registers) and 15,986.6 um2, against 101,690 cells and
+15,184.9 um2 in release 1.1 (final-6). At the specification's 52% utilization the outline would exceed the locked die-area limit of 31,961 um2, so the
 floorplan holds it at the limit (150.984 x 211.680 um) and the netlist fills 54.3% (`signoff/pending`, row
 `utilization`). final-10 is a new run of the whole flow; no ECO or metal-only change was made, so no such script or
 patch is left out of the build. The RTL was frozen for release 1.0 at 6d147a4 (`runs/final-4.rst`); since then an
@@ -57,8 +57,9 @@ RTL change needs a reason from a report, a review finding or a failing test.
 
 Each figure names its run (see `runs/runs.rst`). The release 1.1 column gives signoff-7, the whole recorded sign-off
 of final-6 at 0224e12, unless a row names another run; release-2 at f30ef54 gave the same figures. The final-10
-column gives signoff-8, the whole recorded sign-off of final-10 at 99689af, and the project checks checks-10, unless
-a row names another run. Release 1.0's figures are in `doc/release.rst`.
+column gives signoff-8, the whole recorded sign-off of final-10 at 99689af, unless a row names another run; the
+project checks checks-10 and the light-load run power-4 ran on the same layout at the same commit. final-10 was built
+from the flow inputs of 1482097. Release 1.0's figures are in `doc/release.rst`.
 
 | target | specification | release 1.1 (signoff-7, final-6) | final-10 (signoff-8 at 99689af) |
 |---|---|---|---|
@@ -121,28 +122,35 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 ## Open
 
-What stands open, each with a pointer to its record (the aims also in `signoff/pending`):
+Closed in the tracker repairs, each in signoff-8 at 99689af on final-10 unless named: completion and expiry order
+(`completion_order`), the quiet time after `rst_n` (`stale_ack`, `reset`), reissue starvation (`reissue_starve`),
+all passing in repair-1 at 1482097 and again in signoff-8 after failing in tests-1 at 70b04c0; the capture hold check
+of `rst_n`, restored and met at +16.8 ps at FF; the two false comments (1482097); and every target in the table above
+except utilization. What stands open, each with a pointer to its record (the aims also in `signoff/pending`):
 
 - The release run of the repaired design from a clean clone with the locked files beside it has not run yet, so
   there is no release after 1.1 and `doc/release.rst` has no section for it.
-- Utilization: 54.3% against the specification's 52%, because the locked die-area limit, set from the release 1.1
-  netlist, leaves no room for the 802 um2 that the completion order adds (`signoff/pending`, `runs/final-10.rst`).
-- The flow does not see slews on the `scan_en` buffer tree, which is a constant in every mode of its timer; final-9
-  failed sign-off's electrical check on six pins of that tree. final-10 has no slew over its limit, by sign-off's check
-  in signoff-8 and by a probe on the flow's SPEF (`runs/final-10.rst`).
-- The aims of the release 1.2 layout work, not part of the tracker repairs: global route over the reduced capacity
-  (899 and 750 edges in final-10), routed wire 1,156,221 um against 1,091,000, hold buffers at 2.14% of cell area
-  against 1.57% (`signoff/pending`, `runs/rows.rst`, `runs/final-8.rst`).
+- Utilization: 54.3% against the specification's 52% (final-10 at 1482097, floorplan check of checks-10), because
+  the locked die-area limit, set from the release 1.1 netlist, leaves no room for the 802 um2 that the completion
+  order adds (`signoff/pending`, `runs/final-10.rst`).
+- The flow does not see slews on the `scan_en` buffer tree, which is a constant in every mode of its timer; final-9,
+  rebuilt at ce75921, failed sign-off's electrical check on six pins of that tree (electrical-9). final-10 has no slew
+  over its limit, by sign-off's check in signoff-8 and by a probe on the flow's SPEF (`runs/final-10.rst`).
+- The triple-write power fell from 44.67 mW (final-9, partial-9 at fd373e6) to 39.27 mW (signoff-8); the cause is
+  not traced (`runs/signoff-8.rst`).
+- The aims of the release 1.2 layout work, not part of the tracker repairs, in final-10 at 1482097: global route over
+  the reduced capacity (899 and 750 edges), routed wire 1,156,221 um against 1,091,000, hold buffers at 2.14% of cell
+  area against 1.57% (`signoff/pending`, `runs/rows.rst`, `runs/final-8.rst`).
 - The flow's timer reads output paths 45 ps more pessimistic than sign-off in setup and 17 to 20 ps in hold on
-  final-8; the cause is not traced (`runs/final-8.rst`, `runs/timer-1.rst`).
-- Mutants that survive, listed and unchanged: four control mutants of sign-off's mutant check,
-  `rtl/fmr_egress_xbar.sv` lines 328 (two) and 338 and `rtl/fmr_tracker.sv` line 397, and signoff-4's
+  final-8 at bae145a; the cause is not traced (`runs/final-8.rst`, `runs/timer-1.rst`).
+- Mutants that survive, listed and unchanged: four control mutants of sign-off's mutant check in signoff-8 and
+  repair-1, `rtl/fmr_egress_xbar.sv` lines 328 (two) and 338 and `rtl/fmr_tracker.sv` line 397, and signoff-4's
   context-regfile clock mutant.
 - The `stale_ack` test's second phase, which returns old acks for new copies with equal fields, finds no such copy on
-  the repaired design, since no new copy leaves within 2,304 cycles of the reset; the test still fails on a quiet
-  time of 768 cycles (`runs/final-10.rst`).
+  the repaired design (repair-1 at 1482097), since no new copy leaves within 2,304 cycles of the reset; the test
+  still fails on a quiet time of 768 cycles (tests-1, `runs/final-10.rst`).
 - The expiry work-off bound of the interface (a retry every three to five cycles per lane, so 5k cycles for a burst
-  of k) comes from the bench's measured gaps, not from a proof.
+  of k) comes from the gaps measured by a bench monitor in repair-1 at 1482097, not from a proof.
 - From release 1.0: the cell count is about twice the planned 50,000; sign-off's size check passes against the locked
   100,000 (`doc/release.rst`).
 - CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-14 on e700e79 in 1,053 s (`runs/runs.rst`).
