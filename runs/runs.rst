@@ -781,11 +781,21 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 0
      - SIGNOFF PASS, 29 passed (report.json), lock passed; 4 h 4 min with the project checks, which passed; memory
        peak 30.1 GB beside ci-14 and power-4; 39.27 mW; ``rst_n`` capture hold +16.8 ps at FF (``signoff-8.rst``)
+   * - power-5
+     - 20e32a7, tables of signoff-8 and power-3
+     - ``scripts/power_split.py`` on signoff-8's ``power/instances.tsv``; workload length from its ``report.json``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - the triple-write run lasts 7,629 ns against 6,093 (quiet time 2,304 cycles against 768); traffic energy
+       equal, total 299.6 against 274.2 nJ; 39.27 against 45.00 mW (``power-5.rst``)
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``final-4.rst``,
 ``signoff-4.rst``, ``release-1.rst``, ``power-1.rst``, ``final-5.rst`` (with the floorplan trials exp-guides-1 to -7),
 ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``wire-1.rst``, ``nofence-1.rst``,
 ``congestion-1.rst``, ``release-2.rst``, ``timer-1.rst``, ``rows.rst`` (rows-1 to rows-16, spares-1 and stitch-1), ``final-8.rst`` (final-7 to final-9), ``final-10.rst``
-(electrical-9, tests-1, repair-1 and final-10), ``signoff-8.rst``.
+(electrical-9, tests-1, repair-1 and final-10), ``signoff-8.rst``, ``power-5.rst``.
 The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
 final-6, final-9 and final-10 (placement by unit, routed layout, global-route congestion), final-8's placement and congestion are in ``images/``, with final-5's
 congestion map, nofence-1's placement by unit and the placement and congestion of rows-1, rows-2, rows-3, rows-7 and

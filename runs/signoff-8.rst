@@ -18,7 +18,8 @@ The lock check passed against the locked files beside the repository. The run wr
 1.01%, wire 1,156,221 um, 105,519 cells at synthesis, die 31,960.3 um2 at a ratio of 1.402, no DRC or router
 violation. The capture-mode hold of ``rst_n`` into ``u_reset_sync.meta_n``, now without an exception, has +16.8 ps
 at FF, +23.5 ps at TT and +37.7 ps at SS (``sta.tsv`` of the capture sessions). The triple-write power is 5.4 mW
-below final-9's 44.67 mW (partial-9); the cause is not traced.
+below final-9's 44.67 mW (partial-9): the workload runs 1,536 cycles longer because of the longer quiet time after
+``rst_n``, with the same traffic (``power-5.rst``).
 
 The project checks that followed (checks-10 gave the same figures earlier on this layout) passed, and each failed on
 its broken input: floorplan 0 faults; hold-fix buffers 5,209, 2.14%; scan report and shift simulation pass with 184

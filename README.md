@@ -66,7 +66,7 @@ from the flow inputs of 1482097. Release 1.0's figures are in `doc/release.rst`.
 | Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture | worst +5.4 ps (func, a scan input); shift +838, capture +783 ps | worst +30.5 ps (func); shift +816.7, capture +775.9 ps |
 | Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +9.6 ps | worst +12.3 ps in every mode; `rst_n` into the reset synchronizer in capture +16.8 ps at FF, with no exception |
 | Hold-fix buffers | under 8% of cell area | 6,135, 2.66% | 5,209, 2.14% (checks-10) |
-| Power, triple-write workload, func, TT | reported | 45.00 mW | 39.27 mW |
+| Power, triple-write workload, func, TT | reported | 45.00 mW over 6,093 ns | 39.27 mW over 7,629 ns, the same traffic after a longer quiet time (power-5) |
 | Power, light load (latency run) | reported | 11.155 mW (power-3) | 12.542 mW (power-4) |
 | Port budgets, uncertainty, derates | as specified, every mode | sdc, constrained, exceptions pass | sdc, constrained, exceptions pass; 10 exceptions |
 | Clocks at the port registers | within 5% of the period of their mean | within 24.9 ps | port skew 18.4 ps, clock skew 42.7 ps, clock slew 28.1 ps |
@@ -126,7 +126,10 @@ Closed in the tracker repairs, each in signoff-8 at 99689af on final-10 unless n
 (`completion_order`), the quiet time after `rst_n` (`stale_ack`, `reset`), reissue starvation (`reissue_starve`),
 all passing in repair-1 at 1482097 and again in signoff-8 after failing in tests-1 at 70b04c0; the capture hold check
 of `rst_n`, restored and met at +16.8 ps at FF; the two false comments (1482097); and every target in the table above
-except utilization. What stands open, each with a pointer to its record (the aims also in `signoff/pending`):
+except utilization. The fall of the triple-write power from 44.67 mW (final-9) to 39.27 mW is traced in power-5 at
+20e32a7: the bench's workload runs 7,629 cycles instead of 6,093, since it waits out the quiet time of 2,304 cycles
+after `rst_n` (768 before), and the same traffic's energy (299.6 nJ against 274.2 on final-6) is spread over more
+cycles (`runs/power-5.rst`). What stands open, each with a pointer to its record (the aims also in `signoff/pending`):
 
 - The release run of the repaired design from a clean clone with the locked files beside it has not run yet, so
   there is no release after 1.1 and `doc/release.rst` has no section for it.
@@ -136,8 +139,6 @@ except utilization. What stands open, each with a pointer to its record (the aim
 - The flow does not see slews on the `scan_en` buffer tree, which is a constant in every mode of its timer; final-9,
   rebuilt at ce75921, failed sign-off's electrical check on six pins of that tree (electrical-9). final-10 has no slew
   over its limit, by sign-off's check in signoff-8 and by a probe on the flow's SPEF (`runs/final-10.rst`).
-- The triple-write power fell from 44.67 mW (final-9, partial-9 at fd373e6) to 39.27 mW (signoff-8); the cause is
-  not traced (`runs/signoff-8.rst`).
 - The aims of the release 1.2 layout work, not part of the tracker repairs, in final-10 at 1482097: global route over
   the reduced capacity (899 and 750 edges), routed wire 1,156,221 um against 1,091,000, hold buffers at 2.14% of cell
   area against 1.57% (`signoff/pending`, `runs/rows.rst`, `runs/final-8.rst`).
