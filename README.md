@@ -49,8 +49,9 @@ runs in 87498f3):
 Synthesis of final-10 (1482097) gives 105,529 cells (16,093 registers) and 15,986.6 um2, against 101,690 cells and
 15,184.9 um2 in release 1.1 (final-6). At the specification's 52% utilization the outline would exceed the locked die-area limit of 31,961 um2, so the
 floorplan holds it at the limit (150.984 x 211.680 um) and the netlist fills 54.3% (`signoff/pending`, row
-`utilization`). final-10 is a new run of the whole flow; no ECO or metal-only change was made, so no such script or
-patch is left out of the build. The RTL was frozen for release 1.0 at 6d147a4 (`runs/final-4.rst`); since then an
+`utilization`). final-10 is a new run of the whole flow, whose scripted last stage (`flow/eco.tcl`) repairs hold on
+the routed database; no ECO outside the flow and no metal-only change was made,
+so no such script or patch is left out of the build. The RTL was frozen for release 1.0 at 6d147a4 (`runs/final-4.rst`); since then an
 RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
