@@ -1,6 +1,111 @@
 fmr releases
 ============
 
+Release 1.2
+-----------
+
+Release 1.2 of ``fmr`` is commit ``20e32a77c35659580e805a471498cd359138e795`` (``20e32a7``). It repairs the
+completion tracker, with no change at the ports: completions and expiries are served in the order in which their
+slots became ready, the quiet time after ``rst_n`` covers the longest ack time that the engines may still be
+answering within (2,304 cycles, so ``reqN_tready`` first rises at r + 2,308), a timed-out read's reissue is no longer
+starved by new requests, and the capture-mode hold check from ``rst_n`` into the reset synchronizer's first stage is
+timed and met with no exception. Its layout is final-10, a new run of the whole flow from the RTL and flow inputs of
+1482097, whose scripted last stage repairs hold on the routed database; no ECO outside the flow and no metal-only
+change was made. The commits after the release commit add this note, the records
+of runs in ``runs/`` and the README's status; none changes the RTL, the bench, the constraints, the layout's scripts
+or their results.
+
+How it was signed off
+~~~~~~~~~~~~~~~~~~~~~
+
+Run release-3 started from a fresh clone of the release commit, with an empty ``build/`` folder, an empty HOME and
+a copy of the locked files beside the clone, and ran one command::
+
+    make signoff THREADS=8 SIGNOFF_ARGS=--release
+
+That command synthesized the RTL, ran the whole layout flow to the merged GDS, wrote the bump feed points and built
+every hand-off view, and then ran ``signoff run signoff/fmr.toml -j 2 --release`` and the project's own checks. It
+began at 10:40:14. Synthesis ended at 10:40:39 and the merged GDS was written at 10:53:23. The sign-off command ran
+from 10:58:11 to 15:20:13 (4 h 22 min), and the project checks ended at 15:41:29; the command exited 0. The CI
+run ci-15 ran beside it from 11:07:40 to 11:27:38. The machine's used memory peaked at 23.1 GB of 47 GB at 12:07:12
+in the samples taken every 30 seconds (``memory peak:`` line of the run). The sign-off command ended with this
+verdict line::
+
+    SIGNOFF PASS fmr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The lock check compared the clone with the locked files beside it and passed. The record check compared the run's 23
+main figures with ``runs/signoff.csv``, which signoff-8 wrote, and passed. The figures equal those of signoff-8: 39.27
+mW, setup +30.508 ps (func, SS), hold +12.267 ps (FF), die 31,960.3 um2, 105,519 cells in sign-off's count, 1,156,221
+um of wire, port registers within 18.4 ps. The routed DEF and the final netlist have the same SHA-256 sums as those of
+final-10 (b2631791..., 6c5df650...). The project checks that followed passed, and each failed on its broken input:
+floorplan 0 faults; hold-fix buffers 5,209, 2.14% of cell area; scan report and shift simulation pass, with 184
+captured bits unknown, each traced to a macro's read data; four-state reset run with all 14 control bits known on the
+RTL, the synthesized and the final netlist; IR worst 2.48% (func, VSS, SS, 1.25 times), shift at most 0.97%; SLVT 0 of
+127,430 cells; read-back of the hand-off views within 5.21 ps; spare list 1,496 cells in 88 clusters.
+``runs/release-3.rst`` holds the run's record.
+
+Power
+~~~~~
+
+The triple-write power is 39.27 mW against 45.00 mW in release 1.1, with the same traffic. The bench waits out the
+quiet time after power-on reset before it sends, so the workload lasts 7,629 cycles against 6,093, and sign-off
+divides the workload's energy, 299.6 nJ against 274.2 nJ, by the longer time. The macros' internal energy, which
+follows the traffic, is 126.5 nJ in both; the clock tree and registers draw in the quiet cycles too, and the design
+has 1,814 more registers (``runs/power-5.rst``). The light load (latency run) moves the other way for the same
+reason, 12.54 mW against 11.16 mW: its run lasts 2,734 ns against 1,198 ns, most of the added time quiet, and in
+quiet cycles the larger clock tree and register set draw more than the old average.
+
+Figures
+~~~~~~~
+
+From release-3, beside release-2; the project checks' figures are those of the same run, which equal checks-10:
+
+=====================================  ==========================================  ==========================================
+target                                 release-2 (1.1)                             release-3 (1.2)
+=====================================  ==========================================  ==========================================
+setup at SS, 1.0 GHz, every mode       worst +5.4 ps (func, scan input)            worst +30.5 ps (func)
+hold, every mode and corner            worst +9.6 ps at FF                         worst +12.3 ps at FF, ``rst_n`` capture
+                                                                                   hold included with no exception
+power, triple-write, func, TT          45.0 mW over 6,093 ns                       39.3 mW over 7,629 ns (same traffic)
+clocks at the port registers           within 24.9 ps of their mean (limit 50)     port skew 18.4 ps (limit 50)
+throughput and latency (bench)         2.000, 4.000; 10 and 6 cycles               2.000, 4.000; 10 and 6 cycles
+completion order, quiet time, reissue  not tested                                  ``completion_order``, ``stale_ack``,
+                                                                                   ``reissue_starve`` pass
+coverage, mutants                      99.81%, 98.48%; 30 of 30, control 16 of 20  99.82%, 98.54%; 30 of 30, control 16 of 20
+cells at synthesis (sign-off count)    101,680                                     105,519
+outline                                150.336 x 210.600 um, 31,661 um2, 52%       150.984 x 211.680 um, 31,960 um2, 54.3%
+IR of both loads at 1.25 times         2.51% func, 1.01% shift                     2.48% func, 0.97% shift
+hold buffers, SLVT                     2.66% of cell area; no SLVT                 2.14% of cell area; no SLVT
+routed wire                            1,212,394 um                                1,156,221 um
+spare cells                            none                                        1,496 cells in 88 clusters
+=====================================  ==========================================  ==========================================
+
+Known limits
+~~~~~~~~~~~~
+
+Each item below is also listed in the README's open items.
+
+* Utilization. The locked die-area limit of 31,961 um2 was set from the release 1.1 netlist at 52%. The completion
+  order adds 802 um2 of cells, so the outline stays at the limit (150.984 x 211.680 um) and the netlist fills 54.3%
+  against the specification's 52% (pending row ``utilization``). 52% would need 33,399 um2.
+* Global route, wire and hold buffers. The aims of the release 1.2 layout work beyond the specification's targets
+  stay open: 899 and 750 GCell edges over the reduced capacity (``gr-reduced``), 1,156,221 um of routed wire against
+  1,091,000 (``wire-routed``), hold buffers at 2.14% of cell area against 1.57% (``hold-share``). Detailed routing,
+  DRC and LVS are clean.
+* The flow's timer gives the ``scan_en`` buffer tree no slew, since the net is a constant in each of its modes; this
+  layout has no slew over its limit by sign-off's electrical check.
+* Mutants. The mutant check catches 30 of 30 and 16 of 20 control mutants; the four survivors (two terms of the
+  crossbar's copy selection at line 328, one at line 338 and a tracker write-select bit at line 397) have no better
+  test yet.
+* The ``stale_ack`` test's second phase finds no new copy with the fields of an old one on this design, so only its
+  replay of old acks during the quiet time and the rise of ``reqN_tready`` are exercised on it; it fails on a quiet
+  time of 768 cycles.
+* The interface's bound on working off a burst of k expiries (5k cycles) rests on gaps measured by a bench monitor,
+  not on a proof.
+* SRAM timing, the register-file macros' missing layout, static IR only, and what sign-off leaves out: as in release
+  1.0 below; ``runs/release-3.rst`` lists the sign-off command's notes on this layout.
+* Run time. A whole sign-off takes about 4 hours here at two tools at a time.
+
 Release 1.1
 -----------
 

@@ -791,11 +791,31 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - the triple-write run lasts 7,629 ns against 6,093 (quiet time 2,304 cycles against 768); traffic energy
        equal, total 299.6 against 274.2 nJ; 39.27 against 45.00 mW (``power-5.rst``)
+   * - ci-15
+     - c281b6d, clean clone, empty HOME, no copy of the locked files beside it, beside release-3
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (exit 0) in 1,198 s, 11:07:40 to 11:27:38
+   * - release-3
+     - 20e32a7, clean clone, empty build folder and HOME, the locked files beside it
+     - ``make signoff THREADS=8 SIGNOFF_ARGS=--release``: synthesis, flow to GDS, views, whole sign-off with
+       ``--release`` at two tools at a time, project checks
+     - +30.5 (sign-off, func SS)
+     - 0
+     - +12.3 (sign-off, FF)
+     - 899 and 750
+     - 0
+     - SIGNOFF PASS, 30 passed, lock passed, record 23 of 23; 5 h 1 min with the project checks, which passed; used
+       memory peak 23.1 GB; DEF and netlist sums equal to final-10 (``release-3.rst``)
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``final-4.rst``,
 ``signoff-4.rst``, ``release-1.rst``, ``power-1.rst``, ``final-5.rst`` (with the floorplan trials exp-guides-1 to -7),
 ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``wire-1.rst``, ``nofence-1.rst``,
 ``congestion-1.rst``, ``release-2.rst``, ``timer-1.rst``, ``rows.rst`` (rows-1 to rows-16, spares-1 and stitch-1), ``final-8.rst`` (final-7 to final-9), ``final-10.rst``
-(electrical-9, tests-1, repair-1 and final-10), ``signoff-8.rst``, ``power-5.rst``.
+(electrical-9, tests-1, repair-1 and final-10), ``signoff-8.rst``, ``power-5.rst``, ``release-3.rst``.
 The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
 final-6, final-9 and final-10 (placement by unit, routed layout, global-route congestion), final-8's placement and congestion are in ``images/``, with final-5's
 congestion map, nofence-1's placement by unit and the placement and congestion of rows-1, rows-2, rows-3, rows-7 and

@@ -14,10 +14,11 @@ the east, lane 0's tracker in the south band between them, lane 1's in the north
 between the lanes and replica steering west of it, with the monitor keep-out at 40% of the width and 60% of the
 height. The routed layout and the global-route congestion of the same run are in `runs/images/`.
 
-**Status: release 1.1 is commit f30ef54, signed off (run release-2). The tracker repairs (1482097) and their layout
-final-10 passed the whole recorded sign-off signoff-8 at 99689af: `SIGNOFF PASS fmr: 29 passed; not applicable:
-frozen, antenna, levels, faults, record`. The release run of this design from a clean clone with the locked files
-beside it has not run yet, so it is not a release.**
+**Status: release 1.2 is commit 20e32a7, signed off (run release-3). `make signoff THREADS=8
+SIGNOFF_ARGS=--release` from a clean clone with an empty HOME and the locked files beside it printed `SIGNOFF PASS
+fmr: 30 passed; not applicable: frozen, antenna, levels, faults`, with the lock check and the record check (23 of 23
+against signoff-8) passed, and the project checks passed. Release 1.2 holds the tracker repairs (1482097) and their
+layout final-10.**
 
 - Release 1.0 (`doc/release.rst`): run release-1 printed `SIGNOFF PASS fmr: 30 passed`.
 - Release 1.1 gates the register clocks for power. Its layout is final-6 (RTL at 4e5e64b). signoff-7 printed
@@ -28,6 +29,9 @@ beside it has not run yet, so it is not a release.**
 - signoff-8 ran `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_JOBS=2` in the working repository from 06:13 to
   10:17 (4 h 4 min, project checks included, which passed), beside CI and a light-load power run; the machine's used
   memory peaked at 30.1 GB. `runs/signoff.csv` holds its record and `runs/signoff-8.rst` an excerpt.
+- Release 1.2 (`doc/release.rst`): release-3 cloned 20e32a7 and ran from 10:40 to 15:41 (sign-off 4 h 22 min, at two
+  tools at a time, beside CI run ci-15); the machine's used memory peaked at 23.1 GB. Its routed DEF and final netlist
+  have the same SHA-256 sums as final-10's, and its figures equal signoff-8's (`runs/release-3.rst`).
 
 ## RTL changes since release 1.1
 
@@ -57,12 +61,13 @@ RTL change needs a reason from a report, a review finding or a failing test.
 ## Targets and results
 
 Each figure names its run (see `runs/runs.rst`). The release 1.1 column gives signoff-7, the whole recorded sign-off
-of final-6 at 0224e12, unless a row names another run; release-2 at f30ef54 gave the same figures. The final-10
+of final-6 at 0224e12, unless a row names another run; release-2 at f30ef54 gave the same figures. The release 1.2
 column gives signoff-8, the whole recorded sign-off of final-10 at 99689af, unless a row names another run; the
-project checks checks-10 and the light-load run power-4 ran on the same layout at the same commit. final-10 was built
+project checks checks-10 and the light-load run power-4 ran on the same layout at the same commit, and the release
+run release-3 at 20e32a7 gave the same sign-off figures and project-check figures on the same layout. final-10 was built
 from the flow inputs of 1482097. Release 1.0's figures are in `doc/release.rst`.
 
-| target | specification | release 1.1 (signoff-7, final-6) | final-10 (signoff-8 at 99689af) |
+| target | specification | release 1.1 (signoff-7, final-6) | release 1.2 (signoff-8 at 99689af, final-10) |
 |---|---|---|---|
 | Core clock, setup at SS with OCV | 1.0 GHz; func, shift and capture | worst +5.4 ps (func, a scan input); shift +838, capture +783 ps | worst +30.5 ps (func); shift +816.7, capture +775.9 ps |
 | Hold, FF and every corner | no negative slack, 8 ps uncertainty | worst +9.6 ps | worst +12.3 ps in every mode; `rst_n` into the reset synchronizer in capture +16.8 ps at FF, with no exception |
@@ -125,15 +130,13 @@ KLayout for pictures and the GDS merge, Verilator, and Rumur for `make model`.
 
 Closed in the tracker repairs, each in signoff-8 at 99689af on final-10 unless named: completion and expiry order
 (`completion_order`), the quiet time after `rst_n` (`stale_ack`, `reset`), reissue starvation (`reissue_starve`),
-all passing in repair-1 at 1482097 and again in signoff-8 after failing in tests-1 at 70b04c0; the capture hold check
+all passing in repair-1 at 1482097 and again in signoff-8 and release-3 after failing in tests-1 at 70b04c0; the capture hold check
 of `rst_n`, restored and met at +16.8 ps at FF; the two false comments (1482097); and every target in the table above
 except utilization. The fall of the triple-write power from 44.67 mW (final-9) to 39.27 mW is traced in power-5 at
 20e32a7: the bench's workload runs 7,629 cycles instead of 6,093, since it waits out the quiet time of 2,304 cycles
 after `rst_n` (768 before), and the same traffic's energy (299.6 nJ against 274.2 on final-6) is spread over more
 cycles (`runs/power-5.rst`). What stands open, each with a pointer to its record (the aims also in `signoff/pending`):
 
-- The release run of the repaired design from a clean clone with the locked files beside it has not run yet, so
-  there is no release after 1.1 and `doc/release.rst` has no section for it.
 - Utilization: 54.3% against the specification's 52% (final-10 at 1482097, floorplan check of checks-10), because
   the locked die-area limit, set from the release 1.1 netlist, leaves no room for the 802 um2 that the completion
   order adds (`signoff/pending`, `runs/final-10.rst`).
@@ -155,5 +158,6 @@ cycles (`runs/power-5.rst`). What stands open, each with a pointer to its record
   of k) comes from the gaps measured by a bench monitor in repair-1 at 1482097, not from a proof.
 - From release 1.0: the cell count is about twice the planned 50,000; sign-off's size check passes against the locked
   100,000 (`doc/release.rst`).
-- CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-14 on e700e79 in 1,053 s (`runs/runs.rst`).
+- CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-15 on c281b6d in 1,198 s beside release-3
+  (`runs/runs.rst`).
 - No run is going on at the end of this session.
