@@ -811,6 +811,15 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 0
      - SIGNOFF PASS, 30 passed, lock passed, record 23 of 23; 5 h 1 min with the project checks, which passed; used
        memory peak 23.1 GB; DEF and netlist sums equal to final-10 (``release-3.rst``)
+   * - ci-16
+     - 702faa6, clean clone, empty HOME, no copy of the locked files beside it
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (exit 0) in 1,108 s, 15:43:05 to 16:01:33
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``final-4.rst``,
 ``signoff-4.rst``, ``release-1.rst``, ``power-1.rst``, ``final-5.rst`` (with the floorplan trials exp-guides-1 to -7),
 ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``wire-1.rst``, ``nofence-1.rst``,

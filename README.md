@@ -148,7 +148,7 @@ cycles (`runs/power-5.rst`). What stands open, each with a pointer to its record
   area against 1.57% (`signoff/pending`, `runs/rows.rst`, `runs/final-8.rst`).
 - The flow's timer reads output paths 45 ps more pessimistic than sign-off in setup and 17 to 20 ps in hold on
   final-8 at bae145a; the cause is not traced (`runs/final-8.rst`, `runs/timer-1.rst`).
-- Mutants that survive, listed and unchanged: four control mutants of sign-off's mutant check in signoff-8 and
+- Mutants that survive, listed and unchanged: four control mutants of sign-off's mutant check in signoff-8, release-3 and
   repair-1, `rtl/fmr_egress_xbar.sv` lines 328 (two) and 338 and `rtl/fmr_tracker.sv` line 397, and signoff-4's
   context-regfile clock mutant.
 - The `stale_ack` test's second phase, which returns old acks for new copies with equal fields, finds no such copy on
@@ -158,6 +158,6 @@ cycles (`runs/power-5.rst`). What stands open, each with a pointer to its record
   of k) comes from the gaps measured by a bench monitor in repair-1 at 1482097, not from a proof.
 - From release 1.0: the cell count is about twice the planned 50,000; sign-off's size check passes against the locked
   100,000 (`doc/release.rst`).
-- CI (`.ci/run` with an empty HOME) passes on clean clones, last in ci-15 on c281b6d in 1,198 s beside release-3
-  (`runs/runs.rst`).
+- CI (`.ci/run` with an empty HOME) passes on clean clones: ci-15 on c281b6d in 1,198 s beside release-3, and ci-16
+  on 702faa6, the release note's commit, in 1,108 s (`runs/runs.rst`).
 - No run is going on at the end of this session.
