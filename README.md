@@ -12,7 +12,8 @@ The placed cells of run final-10 by unit, without wires (`make run-pictures LAYO
 layout built from 1482097): the node-group SRAM at the west end of each macro row and the context register files at
 the east, lane 0's tracker in the south band between them, lane 1's in the north band, the crossbar at the east edge
 between the lanes and replica steering west of it, with the monitor keep-out at 40% of the width and 60% of the
-height. The routed layout and the global-route congestion of the same run are in `runs/images/`.
+height. final-10 is the layout of release 1.2: release-3 at 20e32a7 rebuilt it with the same routed DEF (SHA-256
+b2631791...). The routed layout and the global-route congestion of the same run are in `runs/images/`.
 
 **Status: release 1.2 is commit 20e32a7, signed off (run release-3). `make signoff THREADS=8
 SIGNOFF_ARGS=--release` from a clean clone with an empty HOME and the locked files beside it printed `SIGNOFF PASS
