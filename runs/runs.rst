@@ -820,11 +820,20 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - passes (exit 0) in 1,108 s, 15:43:05 to 16:01:33
+   * - power-6
+     - 2c30a3f, table of power-4
+     - ``scripts/power_split.py`` on power-4's ``power/instances.tsv``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - light latency run by group: registers, clock gates and clock tree 10.62 of 12.54 mW (``power-6.rst``)
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``final-4.rst``,
 ``signoff-4.rst``, ``release-1.rst``, ``power-1.rst``, ``final-5.rst`` (with the floorplan trials exp-guides-1 to -7),
 ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``wire-1.rst``, ``nofence-1.rst``,
 ``congestion-1.rst``, ``release-2.rst``, ``timer-1.rst``, ``rows.rst`` (rows-1 to rows-16, spares-1 and stitch-1), ``final-8.rst`` (final-7 to final-9), ``final-10.rst``
-(electrical-9, tests-1, repair-1 and final-10), ``signoff-8.rst``, ``power-5.rst``, ``release-3.rst``.
+(electrical-9, tests-1, repair-1 and final-10), ``signoff-8.rst``, ``power-5.rst``, ``release-3.rst``, ``power-6.rst``.
 The pictures of final-4 (placement by unit, routed layout, global-route congestion, IR maps of both loads) and of
 final-6, final-9 and final-10 (placement by unit, routed layout, global-route congestion), final-8's placement and congestion are in ``images/``, with final-5's
 congestion map, nofence-1's placement by unit and the placement and congestion of rows-1, rows-2, rows-3, rows-7 and
