@@ -829,6 +829,15 @@ standard-cell area without macros. "DRC" is the router's count of violations lef
      - 
      - 
      - light latency run by group: registers, clock gates and clock tree 10.62 of 12.54 mW (``power-6.rst``)
+   * - ci-17
+     - 0272c5c, clean clone, empty HOME, no copy of the locked files beside it
+     - ``.ci/run``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - passes (exit 0) in 1,040 s, 16:56:19 to 17:13:40
 Records of the runs that decided something: ``signoff-1.rst``, ``signoff-2.rst``, ``signoff-3.rst``, ``final-4.rst``,
 ``signoff-4.rst``, ``release-1.rst``, ``power-1.rst``, ``final-5.rst`` (with the floorplan trials exp-guides-1 to -7),
 ``power-2.rst``, ``final-6.rst``, ``power-3.rst``, ``signoff-7.rst``, ``wire-1.rst``, ``nofence-1.rst``,

@@ -136,7 +136,9 @@ of `rst_n`, restored and met at +16.8 ps at FF; the two false comments (1482097)
 except utilization. The fall of the triple-write power from 44.67 mW (final-9) to 39.27 mW is traced in power-5 at
 20e32a7: the bench's workload runs 7,629 cycles instead of 6,093, since it waits out the quiet time of 2,304 cycles
 after `rst_n` (768 before), and the same traffic's energy (299.6 nJ against 274.2 on final-6) is spread over more
-cycles (`runs/power-5.rst`). What stands open, each with a pointer to its record (the aims also in `signoff/pending`):
+cycles (`runs/power-5.rst`). The plan names release 1.2's RTL (1482097), its netlist of final-10 and the register,
+gate and clock-tree power of final-10: 11.3 of 39.27 mW on the triple-write workload (signoff-8, power-5) and 10.6 of
+12.54 mW on the light latency run (power-4, split in power-6 at 2c30a3f, `runs/power-6.rst`). What stands open, each with a pointer to its record (the aims also in `signoff/pending`):
 
 - Utilization: 54.3% against the specification's 52% (final-10 at 1482097, floorplan check of checks-10), because
   the locked die-area limit, set from the release 1.1 netlist, leaves no room for the 802 um2 that the completion
@@ -160,5 +162,6 @@ cycles (`runs/power-5.rst`). What stands open, each with a pointer to its record
 - From release 1.0: the cell count is about twice the planned 50,000; sign-off's size check passes against the locked
   100,000 (`doc/release.rst`).
 - CI (`.ci/run` with an empty HOME) passes on clean clones: ci-15 on c281b6d in 1,198 s beside release-3, and ci-16
-  on 702faa6, the release note's commit, in 1,108 s (`runs/runs.rst`).
+  on 702faa6, the release note's commit, in 1,108 s, and ci-17 on 0272c5c, the plan's correction, in 1,040 s
+  (`runs/runs.rst`).
 - No run is going on at the end of this session.
